@@ -50,6 +50,8 @@ is served normally.
 While the ring domain is in reset, ``ring_out_valid`` is low and ``ring_in``
 is ignored. The core domain keeps running with its seeds. A ring access that
 was half received when the ring reset came is lost, and no register changes.
+A request that had already crossed into the core domain may still complete
+there while its response is lost.
 
 Store port (west)
 -----------------
@@ -161,7 +163,9 @@ one restart leave both sides on the same epoch. For cause ``reset`` the epoch
 is 0 and ``abort_tag`` is the tag of the new running chunk.
 
 Two aborts can be decided in consecutive cycles, so ``abort_valid`` can be
-high in consecutive cycles.
+high in consecutive cycles. Aborts decided in the same cycle are reported
+once, with the cause of the snoop port where one of them comes from it, and
+advance the epoch once.
 
 Snoop port (east)
 -----------------
@@ -212,10 +216,12 @@ or may not abort. This is safe because such a write orders the chunk after
 the conflicting commit, and the chunk's reads are always covered.
 
 Each incoming signature is acknowledged on the commit port once it has been
-tested. A commit success or failure for the tag of the waiting, sending or
-pending chunk decides that chunk: success starts its drain, failure aborts it
+tested. A commit success or failure for the tag of the sending or pending chunk
+decides that chunk: success starts its drain, failure aborts it
 and the running chunk. A result for any other tag is dropped and counts as a
-stale result. Snoop transfers are handled in the order they are taken, so a
+stale result. A result for the tag of a waiting chunk belongs to an
+earlier request with that tag (see `Commit port`_), so it is dropped as stale
+and does not decide the waiting chunk. Snoop transfers are handled in the order they are taken, so a
 commit result taken before the last flit of an incoming signature decides the
 chunk before the test, and a draining chunk is never aborted.
 
@@ -254,7 +260,8 @@ count}``. The group vector has bit ``h`` set when the chunk read or wrote a
 line whose home directory is ``h`` = address bits [11:6].
 
 A chunk whose commit request has started (sending or pending) and that is
-then aborted is recalled. The recall rides in the acknowledgement when the
+then aborted is recalled, unless the abort is caused by its own commit
+failure or by a core-domain reset. The recall rides in the acknowledgement when the
 cause is an incoming signature, and is sent as a recall packet otherwise.
 Every commit request receives exactly one result on the snoop port, also
 after a recall. The directories answer a recalled request with failure,
@@ -334,9 +341,12 @@ error flag. Slot states read 0 free, 1 running, 2 waiting, 3 sending,
 4 pending, 5 draining.
 
 Writes to the shadow seeds complete at once. A seed copy moves the whole
-shadow set into the active set in the first cycle in which both slots are
-free, which with chunks running back to back happens only after software has
-quiesced the core. Software must quiesce every core before it requests the
+shadow set into the active set in the first cycle in which the slots are
+idle: the older slot is free, the running chunk is empty (no load or store has
+inserted into its signatures) and no load or store is in the pipelines. With
+chunks running back to back this happens only after software has quiesced the
+core. A write to the core number also clears the chunk count, so that tags
+are known after power-up. Software must quiesce every core before it requests the
 copy, because other cores test their signatures against this core's hashes.
 
 Hashes and signatures

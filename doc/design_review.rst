@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards), recomputed its budgets, and reported only faults
+that they could show with a failing case. The plan was fixed where a finding
+held, and the specification states the result. A bench run is named by its
+test setting (``test=review`` and so on), and a run under runs/ by its record.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A commit was taken only with the other slot free, and ``st_ready`` may
+       not depend on the request. ``st_ready`` therefore stayed low for every
+       store while the older chunk committed and drained (about 145 to 600
+       cycles), and store throughput fell to 0 to 48%.
+     - serious
+     - Registered ``st_commit_ready`` says that the other slot is free. The
+       core presents ``st_commit`` only while it is high, and ``st_ready``
+       ignores slot state.
+     - ``test=workload`` (store rate while the older chunk commits and
+       drains), ``test=review``
+   * - F2
+     - An abort decided in cycle *t* clears the slots at the end of *t*, and
+       ``abort_valid`` reaches the core in *t* + 1. A store presented in *t*
+       or *t* + 1 entered the restarted chunk and could be drained to L2.
+     - serious
+     - Chunk epochs on ``st_epoch`` and ``ld_epoch``. Requests with another
+       epoch are taken and dropped. Four bits, sized for two aborts close
+       together.
+     - ``test=aborts``, ``test=review``
+   * - F3
+     - Store A allocates new line X, and its write reaches the buffer two
+       cycles later. A load or store to X one cycle behind found neither, and
+       returned no hit or allocated X a second time.
+     - serious
+     - Valid and owner flip-flops are set at allocation. Every lookup compares
+       with the older stores of its bank in the store stations and the write
+       buffer and takes the newest bytes.
+     - ``test=review`` (two partial stores and a load to a new line at every
+       spacing of 0 to 5 cycles), pipeline model
+   * - F4
+     - Chunk N holds bytes 0 to 31 of X and is pending, and chunk N+1 writes
+       bytes 32 to 63. Merging into N's way drained N+1's speculative bytes,
+       and a second way let a full load hit only half the bytes.
+     - serious
+     - Copy on write into a free way of the running chunk, with the byte-valid
+       bits ORed. A lookup that hits both ways takes the running chunk's way.
+     - ``test=review`` (the sequence, a full-mask load and both drains),
+       message and pipeline models
+   * - F5
+     - With every lookup reading both tag macros, stores to new lines in bank
+       0 beside loads to bank 1 and snoops to bank 2 left no cycle for bank
+       0's tag writes (35.5 GB/s of stores) or its drain. A snoop losing to a
+       one-bank load stream blocked the snoop port.
+     - serious
+     - Stores and snoops read tags only after a write-signature hit, and only
+       for valid ways. A snoop aborts without the tag confirm after 16 cycles
+       of waiting. The one-bank load stream is stated as a limit.
+     - ``test=workload`` (``store_gbps``, ``load_gbps``, ``snoop_gbps``,
+       ``drain_gbps``), ``test=review`` (snoop behind a one-bank load stream)
+   * - F6
+     - A seed write waited until both slots were empty, which never happens
+       with chunks back to back. It held the ring, and cores updated at
+       different times hashed one line differently and missed a conflict.
+     - serious
+     - Shadow seeds written at once. A ring command copies them into the
+       active set when both slots are free, after software has quiesced every
+       core.
+     - ``test=review``
+   * - F7
+     - ``rst_n`` with 6 of 17 commit flits sent and every credit in use left a
+       partial packet, a credit count out of step with the router, and the
+       seeds, core number and chunk count at reset values.
+     - serious
+     - Seeds, core number and chunk count have no reset. The commit and drain
+       links reset with the core domain, the block leaves reset with full
+       credits, and results for a tag that is not outstanding are dropped.
+     - ``test=resets`` (each reset alone in mid-packet and mid-drain, with an
+       access in the first cycle after it), ``test=review``
+   * - F8
+     - Eight line macros took 266 of a 340 um outline, leaving channels of at
+       most 18.5 um for 1,042 pins each. The macros' 55 ps hold against 33 ps
+       of flip-flop clock to output at FF needed 3 to 5 hold buffers on each
+       of about 5,700 macro inputs.
+     - serious
+     - Channels sized from the pin count and congestion, kept free of cells,
+       with escapes on M5 and M7. First outline 360 x 180 um. Macro clock
+       pins 40 ps ahead of their driving registers.
+     - runs/ records of the first floorplan and global route (congestion,
+       channel widths) and of the clock tree (hold buffers at macro inputs)
+   * - F9
+     - Tag and byte-valid macros across a channel's mouth closed M1 to M4 and
+       left 674 tracks for 1,042 nets.
+     - serious
+     - They stand beside the mouth, with pins toward their bank logic.
+     - runs/ record of global route overflow at the mouths, and the CI
+       floorplan check of macro positions
+   * - F10
+     - Via stacks with wide M6 pads over the macro rows left 426 to 487 of
+       731 M6 tracks for a 512-bit return bus.
+     - serious
+     - Single-cut stacks on track near each macro's back edge, leaving about
+       670 tracks free.
+     - runs/ record of global route with the grid in (M6 use over the rows)
+       and of static IR drop
+   * - F11
+     - Setting ``SIG_BITS`` nearest 86,000 cells could halve the signatures
+       although 512 still fits the sign-off command.
+     - minor
+     - None. The requirements plan 86,000 cells at 512 and accept 128 to
+       512, so the value nearest the planned size is taken after the first
+       count, and its false-abort cost is given in the specification.
+     - runs/ record of the first synthesis (cell count and chosen value)
+
+Second review
+-------------
+
+A second review, done the same way on the commit protocol and the pipeline
+rules of the specification, found six more cases. All are serious, and each
+is settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 38 16
+
+   * - ID
+     - Failing case
+     - Resolution
+     - Covered by
+   * - R1
+     - A way freed and allocated again still holds the old line's tag in its
+       macro until the buffered tag write lands. A lookup for the old line
+       matched that way, whose valid bit was already set.
+     - While the tag write is pending, the macro's tag match for that set and
+       way is suppressed in every lookup and the buffered tag is used. The
+       drain stays off that way.
+     - ``test=cases``
+   * - R2
+     - A line snoop aborted a pending chunk, and no recall was sent, because
+       recalls rode only in acknowledgements.
+     - Every abort of a chunk whose commit request has started sends a
+       recall, in the acknowledgement of an incoming signature or otherwise
+       as its own recall packet (type 5).
+     - ``test=cases``, message model
+   * - R3
+     - Two aborts came before one restart. The core advanced its own epoch
+       once and stayed behind the block, which dropped the restarted chunk.
+     - The block outputs its new epoch on ``abort_epoch`` with every abort,
+       and the core adopts the latest. After a core-domain reset the block
+       reports an abort with cause ``reset`` and epoch 0 before it takes
+       stores.
+     - ``test=cases``, message model
+   * - R4
+     - A load presented while a multi-flit incoming signature was arriving
+       was not yet in the read signature when its hash bank was tested, and
+       its conflict escaped.
+     - The whole signature is collected in flip-flops and all four hash
+       banks are tested against both slots in one cycle after the last flit.
+       Loads still in the pipeline are tested against the held signature at
+       their insert station.
+     - ``test=cases``
+   * - R5
+     - The two-bit chunk count reused a tag while the result of its earlier,
+       recalled request was in flight, and that result decided the new chunk.
+     - Every tag is tracked from its request until its result returns,
+       recalled ones included, and a new request waits while its tag is
+       outstanding.
+     - ``test=cases``, message model
+   * - R6
+     - Two consecutive stores to different new lines of one set both saw the
+       same way free and both allocated it.
+     - Allocation for a bank and set is decided in store order, and a
+       younger store to the same set waits until the older one's allocation
+       is decided.
+     - ``test=cases``

@@ -1,0 +1,157 @@
+Integration notes
+=================
+
+The block ``vsb`` is one flat hard macro, placed once beside each vector core.
+It talks to the core on its west edge, to the cluster router and L2 on its
+east edge, and to the register ring on its north edge. Port behaviour is
+defined in the interface specification, and this page gives what the chip
+needs to place, clock, power and test the block.
+
+Clocks
+------
+
+=============  =========  ====================================================
+Clock          Period     Source
+=============  =========  ====================================================
+``clk``        0.90 ns    the core's clock, on the south edge. The core, the
+                          router's ports for this core and the L2 drain port
+                          must be on this clock, undivided.
+``ring_clk``   4.00 ns    the register ring's clock, on the north edge,
+                          asynchronous to ``clk``
+=============  =========  ====================================================
+
+In shift mode both clocks run at 10 ns (100 MHz). The block's own clock tree
+starts at its clock pins, and its insertion delay is in the Liberty view.
+
+Resets and partners
+-------------------
+
+Each domain has its own active-low reset pin, synchronized inside the block.
+The flip-flops reset synchronously, so the clock of a domain must run while
+its reset is low. Hold a reset low for at least four cycles of its clock.
+
+At power-up assert both resets. After they are released, software must write
+the seeds and the core number over the ring and request a seed copy before
+the core starts its first chunk. The seeds must be equal on every core. They
+have no reset, so they keep their values through any later reset.
+
+``rst_n`` resets the core domain alone, together with its partners:
+
+* The core must reset with the core domain. After reset it must adopt the
+  epoch of the block's first abort report (cause ``reset``, epoch 0) before it
+  presents stores.
+* The router must reset this core's snoop and commit links, and L2 its drain
+  link, with the core domain. Both ends then start with 8 credits and no
+  partial packet.
+* The router must not deliver, after the reset, a commit result for a request
+  sent before it. The block clears its outstanding tags at reset and would
+  take such a result for a new chunk with the same tag.
+
+``ring_rst_n`` resets the ring node alone, and the core domain keeps running.
+The ring master must not count on an answer for a request that was on its way
+when the ring node was reset.
+
+In normal operation the partners must do the following:
+
+* The core adopts ``abort_epoch`` of the latest abort whenever it restarts a
+  chunk, and tags its stores and loads with that epoch.
+* The core presents ``st_commit`` only while ``st_commit_ready`` is high.
+* The router returns one ``cm_credit`` pulse for every commit flit, and L2 one
+  ``dr_credit`` pulse for every drain line. For full rate each credit must
+  come back within 5 cycles of the cycle in which its flit was taken.
+* The directories send exactly one result for every commit request, also
+  after a recall.
+* The ring master keeps at most one request outstanding on the whole ring.
+  A ring access to a core domain in reset completes with the error flag and
+  should be repeated.
+
+Port budgets
+------------
+
+A budget is the time that the partner may use outside the block, as input or
+output delay. It counts from the mean clock arrival at the block's port
+registers, so clock skew between those registers and the partner's registers
+comes out of the partner's share. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps. Minimum delays are 0.
+
+===========  =====  ==========  ========  ==================================
+Interface    Edge   Clock       Budget    Partner
+===========  =====  ==========  ========  ==================================
+load         west   ``clk``     585 ps    load unit, merging with L1 data
+store        west   ``clk``     400 ps    store queue
+abort        west   ``clk``     400 ps    chunk control, beside the store
+                                          queue
+snoop        east   ``clk``     450 ps    cluster router
+commit       east   ``clk``     450 ps    cluster router
+drain        east   ``clk``     495 ps    far L2
+ring         north  ring_clk    1.6 ns    register ring
+===========  =====  ==========  ========  ==================================
+
+Budgets apply in both directions of an interface. Test pins have none and are
+timed in the shift-mode constraints.
+
+Pins
+----
+
+============  ======================================================  =====
+Edge          Pins                                                    Count
+============  ======================================================  =====
+west          store, load and abort                                   1,325
+east          snoop, commit and drain                                 1,184
+north         ring, ``ring_clk``, ``ring_rst_n``, scan chain 31       38
+south         ``clk``, ``rst_n``, ``scan_en``, scan chains 0 to 30    65
+============  ======================================================  =====
+
+West and east pins are on M4 and M6, and north and south pins on M5 and M7.
+On the west edge the load pins stand in the middle, in front of the band
+between the macro rows, in the load unit's lane order that the interface
+specification gives (lane 0 at the south). The store and abort pins stand
+north and south of them. On the east edge the snoop and commit pins stand in
+the middle and the drain pins north and south of them. The LEF gives every
+pin's position, and the core's load unit should be laid out in the same lane
+order so that its 576 return wires run straight.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, and the chip grid must
+connect to every one of them. The block has rails on M1 and M2 and uses M1 to
+M7 for signals, so the chip must not route over it below M8.
+
+The specification's limit for static IR drop is 2.5% on each rail. In a
+hierarchy that limit is shared between the levels, because their drops add.
+The block is signed off with the whole 2.5% measured from its own straps, so
+the chip team must budget the drop of its grid down to those straps on top of
+the block's figure and set the split. The block's figure is given in runs/,
+from the macros' powers (2.0 mW per 64x256, 0.4 mW per 64x28 and 0.6 mW per
+64x64, which are estimates) and the cells' power at the workload's activity.
+
+Scan
+----
+
+The block has 32 scan chains, ``scan_in[31:0]`` and ``scan_out[31:0]``, with
+one shift enable ``scan_en``. Chains 0 to 30 are on ``clk``, and chain 31 holds
+the ring domain on ``ring_clk``. Shift runs at 100 MHz on both clocks. Every
+clock gate has its test enable on ``scan_en``. The macros are not in the
+chains. Chain lengths are in the scan run's record in runs/.
+
+Delivered views
+---------------
+
+``make handoff`` builds the views from the routed database and writes them to
+``build/flow/handoff/``.
+
+=================  ==============================================================
+View               Content
+=================  ==============================================================
+GDS                merged layout with the macros' and cells' layouts
+LEF                abstract with pins, obstructions on M1 to M7 and the M8 and M9
+                   straps
+Liberty            timing model at the slow and the fast corner
+netlist            the routed Verilog netlist, with scan
+SPEF               extracted parasitics at each corner
+SDC                constraints for ``func`` and for ``shift``
+=================  ==============================================================
+
+The Liberty timing rests on the macros' typical-only model, derated by 10%,
+and is therefore an estimate for every path through a macro.
