@@ -6,8 +6,10 @@ one load and one snoop in every cycle, forwards held bytes to loads, detects
 conflicts with other cores through Bloom signatures, and commits a closed
 chunk by sending its signatures on the commit port and its lines on the drain
 port. This page gives what you see at the ports and in the registers, which
-is enough to write a model of the block. Sizes are given for ``SIG_BITS`` =
-512.
+is enough to write a model of the block. Sizes depend on ``SIG_BITS``, the
+bits in each hash bank of a signature, which is 128 in this design (see the
+specification for the choice). With ``K`` = log2(``SIG_BITS``) = 7 index bits,
+a signature travels in ``SIG_FLITS`` = 4 x ``SIG_BITS`` / 256 = 2 flits.
 
 Every output is driven by a register. A transfer on a valid/ready port
 happens in a cycle in which both are high. ``st_ready`` and ``sn_ready``
@@ -197,7 +199,7 @@ a waiting, sending or pending chunk that chunk and the running chunk
 a draining chunk                    nothing, since it has committed
 ==================================  ==========================================
 
-An incoming signature arrives as ``SIG_FLITS`` = 8 consecutive signature
+An incoming signature arrives as ``SIG_FLITS`` = 2 consecutive signature
 flits with one ``sn_tag``, and no other snoop transfer comes between them.
 Flit *k* carries bits ``[256k+255:256k]`` of the flat signature, in which
 hash bank *b* holds bits ``[b*SIG_BITS +: SIG_BITS]``. The block collects the
@@ -247,8 +249,8 @@ Header flit fields (bits [255:252] give the type):
 Packet          Type    Fields
 ==============  ======  ======================================================
 commit request  1       ``[7:0]`` chunk tag, ``[71:8]`` directory group vector,
-                        followed by 8 write-signature flits and then 8
-                        read-signature flits (17 flits), in the flit order of
+                        followed by 2 write-signature flits and then 2
+                        read-signature flits (5 flits), in the flit order of
                         the snoop port.
 acknowledge     4       ``[7:0]`` tag of the incoming signature,
                         ``[8]`` recall valid, ``[23:16]`` recalled tag.
@@ -310,13 +312,14 @@ the read data of a read response, and zero otherwise.
 A request with a non-zero hop count is passed on with the count decreased by
 one. A request with hop count zero is taken by this node, which sends the
 response on ``ring_out`` once the access is done. Responses pass unchanged.
-Passing flits leave one ``ring_clk`` cycle after they arrive. The ring master
+Passing flits are registered on the way in and on the way out, so they
+appear on ``ring_out`` two ``ring_clk`` cycles after they are on ``ring_in``. The ring master
 keeps at most one request outstanding on the whole ring.
 
 ================  ======  ==================================================
 Address           Access  Register
 ================  ======  ==================================================
-0x00 to 0x4C      R/W     Shadow seeds. Word ``w`` bit ``i`` is flat seed bit
+0x00 to 0x3B      R/W     Shadow seeds. Word ``w`` bit ``i`` is flat seed bit
                           ``16w+i``. No reset.
 0x50              R/W     Core number in [5:0]. No reset.
 0x51              R/W     Command. Writing 1 to bit 0 requests a seed copy.
@@ -332,7 +335,7 @@ Address           Access  Register
 0x65              R/C     Stale results dropped.
 0x66              R/C     Stale-epoch requests dropped.
 0x67              R/C     Recalls sent.
-0x80 to 0xCC      R       Active seeds, laid out as the shadow seeds.
+0x80 to 0xBB      R       Active seeds, laid out as the shadow seeds.
 ================  ======  ==================================================
 
 Counters are 16 bits wide, wrap, and clear on any write. Other addresses read
@@ -353,8 +356,8 @@ Hashes and signatures
 ---------------------
 
 A signature has four hash banks of ``SIG_BITS`` bits. Hash bank *b* maps the
-34-bit line address ``a`` to a 9-bit index whose bit *j* is the parity of
-``a`` ANDed with seed row *r* = ``b*9 + j``, which is flat seed bits
+34-bit line address ``a`` to a ``K``-bit index whose bit *j* is the parity of
+``a`` ANDed with seed row *r* = ``b*K + j``, which is flat seed bits
 ``[34r+33:34r]``. A load sets one bit in each hash bank of the running chunk's
 read signature, and a store in its write signature. Signatures are cleared
 when their slot is freed or aborted.

@@ -2,7 +2,7 @@
 package vsb_pkg;
 
   // Size parameter: bits in each hash bank of a signature (128, 256 or 512)
-  localparam int SIG_BITS = 512;
+  localparam int SIG_BITS = 128;
   localparam int SIG_INDEX_BITS = $clog2(SIG_BITS);
   localparam int HASH_BANKS = 4;
   localparam int SIG_FLITS = HASH_BANKS * SIG_BITS / 256;

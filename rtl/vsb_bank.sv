@@ -1,0 +1,655 @@
+// Write-set bank
+module vsb_bank
+  import vsb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [1:0]           clear,
+
+  // Load lookup
+  input  logic                 ld_e1_valid,
+  input  logic [5:0]           ld_e1_set,
+  input  logic [TAG_BITS-1:0]  ld_e1_tag,
+  input  logic                 ld_e1_slot,
+  input  logic                 ld_sig_hit,
+  output logic [511:0]         ret_data,
+  output logic [63:0]          ret_valid,
+
+  // Store at the signature station
+  input  logic                 sa_here,
+  input  logic [5:0]           sa_set,
+  input  logic [TAG_BITS-1:0]  sa_tag,
+  input  logic                 sa_tag_read,
+  input  logic                 sa_alloc,
+  input  logic                 sa_alloc_way,
+  input  logic                 sa_slot,
+  output logic [1:0]           sa_way_valid,
+  output logic [1:0]           sa_way_owner,
+  output logic                 tag_grant,
+
+  // Store at the tag compare station
+  input  logic                 sb_here,
+  input  logic [5:0]           sb_set,
+  input  logic                 sb_pending,
+  input  logic                 sb_way,
+  input  logic [TAG_BITS-1:0]  sb_tag,
+  input  logic                 sb_alloc,
+  input  logic                 sb_alloc_way,
+  input  logic                 sb_slot,
+  input  logic                 sb_line_read,
+  input  logic                 sb_bv_read,
+  input  logic                 sb_src_way,
+  output logic [1:0]           sb_way_valid,
+  output logic [1:0]           sb_way_owner,
+  output logic [1:0]           line_grant,
+  output logic                 bv_grant,
+  output logic                 wb_room,
+
+  // Store at the merge station
+  input  logic                 sc_valid,
+  input  logic [1:0]           sc_kind,
+  input  logic [5:0]           sc_set,
+  input  logic [TAG_BITS-1:0]  sc_tag,
+  input  logic                 sc_dest,
+  input  logic                 sc_src,
+  input  logic                 sc_slot,
+  input  logic [511:0]         sc_data,
+  input  logic [63:0]          sc_mask,
+
+  // Snoop tag read
+  input  logic                 sn_here,
+  input  logic [5:0]           sn_set,
+  input  logic [TAG_BITS-1:0]  sn_tag,
+  input  logic                 sn_tag_read,
+  output logic                 sn_tag_grant,
+
+  // Tag view of the last reader
+  output logic [1:0]           reader_match,
+  output logic [1:0]           reader_valid,
+  output logic [1:0]           reader_owner,
+
+  // Drain
+  input  logic                 drain_slot,
+  input  logic                 drain_enable,
+  input  logic [SETS-1:0]      drain_hold,
+  input  logic                 drain_issue,
+  output logic                 drain_ready,
+  output logic [511:0]         drain_line,
+  output logic [63:0]          drain_bv,
+  output logic [TAG_BITS-1:0]  drain_tag,
+  output logic [5:0]           drain_set,
+  output logic [1:0]           has_lines
+);
+
+  localparam int ENTRIES = 2;
+  localparam logic [1:0] KIND_OWN = 2'd0;
+  localparam logic [1:0] KIND_COPY = 2'd2;
+
+  // Valid and owner flops of every line
+  logic [WAYS-1:0][SETS-1:0] line_valid;
+  logic [WAYS-1:0][SETS-1:0] line_owner;
+
+  // Macro ports
+  logic [WAYS-1:0]          line_ce;
+  logic [WAYS-1:0]          line_we;
+  logic [WAYS-1:0][5:0]     line_addr;
+  logic [WAYS-1:0][511:0]   line_rdata;
+  logic [WAYS-1:0]          tag_ce;
+  logic [WAYS-1:0]          tag_we;
+  logic [WAYS-1:0][5:0]     tag_addr;
+  logic [27:0]              tag_wdata;
+  logic [WAYS-1:0][27:0]    tag_rdata;
+  logic [WAYS-1:0]          bv_rd_en;
+  logic [WAYS-1:0][5:0]     bv_rd_addr;
+  logic [WAYS-1:0][63:0]    bv_rd_data;
+  logic [WAYS-1:0]          bv_wr_en;
+  logic [5:0]               bv_wr_addr;
+  logic [63:0]              bv_wr_data;
+  logic [63:0]              bv_wr_mask;
+
+  // Write buffer
+  logic [ENTRIES-1:0]                wb_valid;
+  logic [ENTRIES-1:0]                wb_way;
+  logic [ENTRIES-1:0]                wb_slot;
+  logic [ENTRIES-1:0]                wb_tag_pend;
+  logic [ENTRIES-1:0][5:0]           wb_set;
+  logic [ENTRIES-1:0][TAG_BITS-1:0]  wb_tag;
+  logic [ENTRIES-1:0][511:0]         wb_data;
+  logic [ENTRIES-1:0][63:0]          wb_bv_data;
+  logic [ENTRIES-1:0][63:0]          wb_bv_mask;
+
+  // Load copies at the bank
+  logic                 ld2_valid;
+  logic [5:0]           ld2_set;
+  logic                 ld2_slot;
+  logic [TAG_BITS-1:0]  ld2_tag;
+  logic                 ld3_hit;
+  logic                 ld3_way;
+  logic [63:0]          ld3_bv;
+  logic                 ld3_fwd;
+  logic                 ld3_fwd_idx;
+
+  // Last tag reader
+  logic [5:0]           reader_set;
+  logic [TAG_BITS-1:0]  reader_tag;
+
+  // Drain candidate
+  logic [1:0]           cand_found;
+  logic [1:0][5:0]      cand_way_set;
+  logic [1:0]           cand_ready;
+  logic                 cand_way;
+  logic [5:0]           cand_set;
+  logic                 drain_out_valid;
+  logic                 drain_out_way;
+  logic [5:0]           drain_out_set;
+
+
+  // Read valid and owner flops at each station's set
+  for (genvar w = 0; w < WAYS; w++) begin : g_view
+    assign sa_way_valid[w] = line_valid[w][sa_set];
+    assign sa_way_owner[w] = line_owner[w][sa_set];
+    assign sb_way_valid[w] = line_valid[w][sb_set];
+    assign sb_way_owner[w] = line_owner[w][sb_set];
+    assign reader_valid[w] = line_valid[w][reader_set];
+    assign reader_owner[w] = line_owner[w][reader_set];
+  end
+
+  // Ports a load may use at this edge: tags and byte-valid words of its valid
+  // ways, and the line of a way that is valid in the set it compares
+  logic [1:0] ld1_read;
+  logic [1:0] ld2_read;
+
+  assign ld1_read[0] = ld_e1_valid && line_valid[0][ld_e1_set];
+  assign ld1_read[1] = ld_e1_valid && line_valid[1][ld_e1_set];
+  assign ld2_read[0] = ld2_valid && line_valid[0][ld2_set];
+  assign ld2_read[1] = ld2_valid && line_valid[1][ld2_set];
+
+  // Retire one buffered write on ports that no load can take. An entry of the
+  // set whose byte-valid word a load reads at this edge waits, so that the load
+  // finds it in the buffer.
+  logic [ENTRIES-1:0] retire_able;
+  logic               retire_valid;
+  logic               retire_idx;
+  logic               retire_tag;
+  logic [ENTRIES-1:0] retiring;
+  logic [1:0]         retire_line;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      retire_able[e] = wb_valid[e] && !ld2_read[wb_way[e]] && !(wb_tag_pend[e] && ld1_read[wb_way[e]]) && !(ld_e1_valid && wb_set[e] == ld_e1_set);
+    end
+  end
+
+  // Retire beside the drain when they use different ways
+  logic [ENTRIES-1:0] retire_pick;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      retire_pick[e] = retire_able[e] && !(drain_issue && wb_way[e] == cand_way);
+    end
+  end
+
+  assign retire_valid = |retire_pick;
+  assign retire_idx = !retire_pick[0];
+  assign retire_tag = retire_valid && wb_tag_pend[retire_idx];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      retiring[e] = retire_valid && retire_idx == 1'(e);
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      retire_line[w] = retire_valid && wb_way[retire_idx] == 1'(w);
+    end
+  end
+
+  // Macros of both ways
+  vsb_way_mem u_way0 (
+    .clk        (clk),
+    .line_ce    (line_ce[0]),
+    .line_we    (line_we[0]),
+    .line_addr  (line_addr[0]),
+    .line_wdata (wb_data[retire_idx]),
+    .line_rdata (line_rdata[0]),
+    .tag_ce     (tag_ce[0]),
+    .tag_we     (tag_we[0]),
+    .tag_addr   (tag_addr[0]),
+    .tag_wdata  (tag_wdata),
+    .tag_rdata  (tag_rdata[0]),
+    .bv_rd_en   (bv_rd_en[0]),
+    .bv_rd_addr (bv_rd_addr[0]),
+    .bv_rd_data (bv_rd_data[0]),
+    .bv_wr_en   (bv_wr_en[0]),
+    .bv_wr_addr (bv_wr_addr),
+    .bv_wr_data (bv_wr_data),
+    .bv_wr_mask (bv_wr_mask)
+  );
+
+  vsb_way_mem u_way1 (
+    .clk        (clk),
+    .line_ce    (line_ce[1]),
+    .line_we    (line_we[1]),
+    .line_addr  (line_addr[1]),
+    .line_wdata (wb_data[retire_idx]),
+    .line_rdata (line_rdata[1]),
+    .tag_ce     (tag_ce[1]),
+    .tag_we     (tag_we[1]),
+    .tag_addr   (tag_addr[1]),
+    .tag_wdata  (tag_wdata),
+    .tag_rdata  (tag_rdata[1]),
+    .bv_rd_en   (bv_rd_en[1]),
+    .bv_rd_addr (bv_rd_addr[1]),
+    .bv_rd_data (bv_rd_data[1]),
+    .bv_wr_en   (bv_wr_en[1]),
+    .bv_wr_addr (bv_wr_addr),
+    .bv_wr_data (bv_wr_data),
+    .bv_wr_mask (bv_wr_mask)
+  );
+
+  // Take turns between the buffer and the drain, and put both ahead of stores and
+  // snoops. A store may be waiting for the drain, so it must never hold the drain back.
+  logic drain_turn;
+
+  logic [1:0] retire_wants;
+
+  always_comb begin
+    retire_wants = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (retire_able[e]) begin
+        retire_wants[wb_way[e]] = 1'b1;
+      end
+    end
+  end
+
+  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!retire_wants[0] || drain_turn);
+  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!retire_wants[1] || drain_turn);
+  assign cand_way = !cand_ready[0];
+  assign cand_set = cand_way_set[cand_way];
+  assign drain_ready = |cand_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_turn <= 1'b0;
+    end else if (drain_issue) begin
+      drain_turn <= 1'b0;
+    end else if (retire_valid && (|cand_found)) begin
+      drain_turn <= 1'b1;
+    end
+  end
+
+  // A store or snoop also takes the tags that a load reads for the same set,
+  // so that a load stream on the bank cannot starve it
+  logic ld1_same_sa;
+  logic ld1_same_sn;
+
+  assign ld1_same_sa = ld_e1_valid && ld_e1_set == sa_set;
+  assign ld1_same_sn = ld_e1_valid && ld_e1_set == sn_set;
+  assign tag_grant = (!(|ld1_read) && !retire_tag && !drain_issue) || ld1_same_sa;
+  assign sn_tag_grant = ((!(|ld1_read) && !retire_tag && !drain_issue) || ld1_same_sn) && !sa_here;
+  assign bv_grant = !(|ld1_read) && !drain_issue;
+  assign line_grant[0] = !ld2_read[0] && !retire_line[0] && !drain_issue;
+  assign line_grant[1] = !ld2_read[1] && !retire_line[1] && !drain_issue;
+
+  // Record the store or snoop that reads the tags at this edge
+  always_ff @(posedge clk) begin
+    if (sa_tag_read) begin
+      reader_set <= sa_set;
+      reader_tag <= sa_tag;
+    end else if (sn_tag_read) begin
+      reader_set <= sn_set;
+      reader_tag <= sn_tag;
+    end
+  end
+
+  // Substitute tags whose write is still on its way to the macro, for the
+  // load's set and for the set of the last store or snoop tag read
+  logic [1:0][5:0]                    view_set;
+  logic [1:0][TAG_BITS-1:0]           view_want;
+  logic [1:0][1:0]                    view_match;
+
+  assign view_set[0] = ld2_set;
+  assign view_set[1] = reader_set;
+  assign view_want[0] = ld2_tag;
+  assign view_want[1] = reader_tag;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        logic                pend_hit;
+        logic [TAG_BITS-1:0] pend_tag;
+        pend_hit = 1'b0;
+        pend_tag = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (wb_valid[e] && wb_tag_pend[e] && wb_set[e] == view_set[v] && wb_way[e] == 1'(w)) begin
+            pend_hit = 1'b1;
+            pend_tag = wb_tag[e];
+          end
+        end
+        if (sc_valid && sc_kind != KIND_OWN && sc_set == view_set[v] && sc_dest == 1'(w)) begin
+          pend_hit = 1'b1;
+          pend_tag = sc_tag;
+        end
+        if (sb_pending && sb_set == view_set[v] && sb_way == 1'(w)) begin
+          pend_hit = 1'b1;
+          pend_tag = sb_tag;
+        end
+        view_match[v][w] = (pend_hit ? pend_tag : tag_rdata[w][TAG_BITS-1:0]) == view_want[v];
+      end
+    end
+  end
+
+  assign reader_match = view_match[1];
+
+  // Compare the load's tag, preferring the way of the load's own chunk
+  logic [1:0] ld_match;
+  logic       ld_hit;
+  logic       ld_way;
+  logic [1:0] load_line_read;
+  logic [1:0] ld2_owner;
+
+  assign ld2_owner[0] = line_owner[0][ld2_set];
+  assign ld2_owner[1] = line_owner[1][ld2_set];
+  assign ld_match[0] = ld2_read[0] && view_match[0][0];
+  assign ld_match[1] = ld2_read[1] && view_match[0][1];
+  assign ld_hit = ld_match[0] || ld_match[1];
+  assign ld_way = (ld_match[0] && ld_match[1]) ? (ld2_owner[1] == ld2_slot) : ld_match[1];
+  assign load_line_read[0] = ld2_valid && ld_sig_hit && ld_match[0] && !ld_way;
+  assign load_line_read[1] = ld2_valid && ld_sig_hit && ld_match[1] && ld_way;
+
+  // Merge the store at the merge station
+  logic [ENTRIES-1:0] src_hit;
+  logic               src_any;
+  logic               src_idx;
+  logic [511:0]       src_line;
+  logic [63:0]        src_bv;
+  logic [511:0]       merged;
+  logic               coalesce;
+  logic               new_idx;
+  logic               sc_idx;
+  logic               sc_write;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      src_hit[e] = wb_valid[e] && wb_set[e] == sc_set && wb_way[e] == sc_src;
+    end
+  end
+
+  assign src_any = |src_hit;
+  assign src_idx = !src_hit[0];
+  assign src_line = src_any ? wb_data[src_idx] : line_rdata[sc_src];
+  assign src_bv = src_any ? ((bv_rd_data[sc_src] & ~wb_bv_mask[src_idx]) | (wb_bv_data[src_idx] & wb_bv_mask[src_idx])) : bv_rd_data[sc_src];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      merged[8*i +: 8] = sc_mask[i] ? sc_data[8*i +: 8] : src_line[8*i +: 8];
+    end
+  end
+
+  assign coalesce = sc_kind == KIND_OWN && src_any && !retiring[src_idx];
+  assign new_idx = wb_valid[0] && !retiring[0];
+  assign sc_idx = coalesce ? src_idx : new_idx;
+  assign sc_write = sc_valid && !clear[sc_slot];
+
+  // Update the write buffer
+  logic [ENTRIES-1:0] wb_valid_next;
+  logic [ENTRIES-1:0] wb_load;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      wb_load[e] = sc_write && sc_idx == 1'(e);
+      wb_valid_next[e] = (wb_load[e] || (wb_valid[e] && !retiring[e])) && !clear[wb_load[e] ? sc_slot : wb_slot[e]];
+    end
+  end
+
+  assign wb_room = !(&wb_valid_next);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (wb_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [511:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= merged;
+    end
+
+    assign wb_data[e] = entry_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wb_valid[e] <= 1'b0;
+      end else begin
+        wb_valid[e] <= wb_valid_next[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (wb_load[e]) begin
+        wb_set[e] <= sc_set;
+        wb_way[e] <= sc_dest;
+        wb_slot[e] <= sc_slot;
+        if (coalesce) begin
+          wb_bv_data[e] <= wb_bv_data[e] | sc_mask;
+          wb_bv_mask[e] <= wb_bv_mask[e] | sc_mask;
+        end else begin
+          wb_tag_pend[e] <= sc_kind != KIND_OWN;
+          wb_tag[e] <= sc_tag;
+          wb_bv_data[e] <= (sc_kind == KIND_COPY) ? (src_bv | sc_mask) : sc_mask;
+          wb_bv_mask[e] <= (sc_kind == KIND_OWN) ? sc_mask : '1;
+        end
+      end
+    end
+  end
+
+  // Find the buffered line that a load at the compare station will read
+  logic [1:0] fwd_hit;
+  logic [1:0] fwd_idx;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      fwd_hit[w] = 1'b0;
+      fwd_idx[w] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (wb_valid[e] && wb_set[e] == ld2_set && wb_way[e] == 1'(w)) begin
+          fwd_hit[w] = 1'b1;
+          fwd_idx[w] = 1'(e);
+        end
+      end
+      if (sc_write && sc_set == ld2_set && sc_dest == 1'(w)) begin
+        fwd_hit[w] = 1'b1;
+        fwd_idx[w] = sc_idx;
+      end
+    end
+  end
+
+  // Ignore the macro's byte-valid word of a way allocated at the signature station
+  logic ld_fresh;
+
+  assign ld_fresh = sb_pending && sb_set == ld2_set && sb_way == ld_way;
+
+  // Load stations at the bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld2_valid <= 1'b0;
+      ld3_hit <= 1'b0;
+    end else begin
+      ld2_valid <= ld_e1_valid && !clear[ld_e1_slot];
+      ld3_hit <= ld2_valid && ld_sig_hit && ld_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld2_set <= ld_e1_set;
+    ld2_tag <= ld_e1_tag;
+    ld2_slot <= ld_e1_slot;
+    ld3_way <= ld_way;
+    ld3_bv <= ld_fresh ? '0 : bv_rd_data[ld_way];
+    ld3_fwd <= fwd_hit[ld_way];
+    ld3_fwd_idx <= fwd_idx[ld_way];
+  end
+
+  // Drive the return bus
+  logic [511:0] ret_line;
+  logic [63:0]  ret_bytes;
+
+  assign ret_line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[ld3_way];
+  assign ret_bytes = ld3_fwd ? ((ld3_bv & ~wb_bv_mask[ld3_fwd_idx]) | (wb_bv_data[ld3_fwd_idx] & wb_bv_mask[ld3_fwd_idx])) : ld3_bv;
+  assign ret_data = ld3_hit ? ret_line : '0;
+  assign ret_valid = ld3_hit ? ret_bytes : '0;
+
+  // Tag macro ports
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || (sa_tag_read && !ld1_same_sa) || (sn_tag_read && !ld1_same_sn) || (drain_issue && cand_way == 1'(w));
+      tag_we[w] = retire_tag && retire_line[w];
+      if (ld1_read[w]) begin
+        tag_addr[w] = ld_e1_set;
+      end else if (retire_tag && retire_line[w]) begin
+        tag_addr[w] = wb_set[retire_idx];
+      end else if (drain_issue) begin
+        tag_addr[w] = cand_set;
+      end else if (sa_here) begin
+        tag_addr[w] = sa_set;
+      end else if (sn_here) begin
+        tag_addr[w] = sn_set;
+      end else begin
+        tag_addr[w] = cand_set;
+      end
+    end
+  end
+
+  assign tag_wdata = {1'b1, wb_slot[retire_idx], wb_tag[retire_idx]};
+
+  // Line macro ports
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      line_ce[w] = load_line_read[w] || retire_line[w] || (sb_line_read && sb_src_way == 1'(w)) || (drain_issue && cand_way == 1'(w));
+      line_we[w] = retire_line[w];
+      if (ld2_read[w]) begin
+        line_addr[w] = ld2_set;
+      end else if (retire_line[w]) begin
+        line_addr[w] = wb_set[retire_idx];
+      end else if (drain_issue) begin
+        line_addr[w] = cand_set;
+      end else if (sb_here) begin
+        line_addr[w] = sb_set;
+      end else begin
+        line_addr[w] = cand_set;
+      end
+    end
+  end
+
+  // Byte-valid ports
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      bv_rd_en[w] = ld1_read[w] || (sb_bv_read && sb_src_way == 1'(w)) || (drain_issue && cand_way == 1'(w));
+      bv_wr_en[w] = retire_line[w];
+      if (ld1_read[w]) begin
+        bv_rd_addr[w] = ld_e1_set;
+      end else if (drain_issue) begin
+        bv_rd_addr[w] = cand_set;
+      end else begin
+        bv_rd_addr[w] = sb_set;
+      end
+    end
+  end
+
+  assign bv_wr_addr = wb_set[retire_idx];
+  assign bv_wr_data = wb_bv_data[retire_idx];
+  assign bv_wr_mask = wb_bv_mask[retire_idx];
+
+  // Allocate, drain and flash-clear lines; the clear wins
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int i = 0; i < SETS; i++) begin
+        logic set_sa;
+        logic set_sb;
+        logic owner_next;
+        logic drained;
+        set_sa = sa_alloc && sa_alloc_way == 1'(w) && sa_set == 6'(i);
+        set_sb = sb_alloc && sb_alloc_way == 1'(w) && sb_set == 6'(i);
+        owner_next = set_sa ? sa_slot : (set_sb ? sb_slot : line_owner[w][i]);
+        drained = drain_issue && cand_way == 1'(w) && cand_set == 6'(i);
+        if (!rst_n) begin
+          line_valid[w][i] <= 1'b0;
+          line_owner[w][i] <= 1'b0;
+        end else begin
+          line_valid[w][i] <= (line_valid[w][i] || set_sa || set_sb) && !drained && !clear[owner_next];
+          line_owner[w][i] <= owner_next;
+        end
+      end
+    end
+  end
+
+  // Count lines per slot
+  always_comb begin
+    has_lines = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int i = 0; i < SETS; i++) begin
+        if (line_valid[w][i]) begin
+          has_lines[line_owner[w][i]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pick the next line to drain in each way, skipping buffered writes and
+  // the sets that stores still have to look up
+  logic [1:0][SETS-1:0] cand_vector;
+  logic [1:0]           cand_next_found;
+  logic [1:0][5:0]      cand_next_set;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int i = 0; i < SETS; i++) begin
+        logic pending;
+        pending = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (wb_valid[e] && wb_way[e] == 1'(w) && wb_set[e] == 6'(i)) begin
+            pending = 1'b1;
+          end
+        end
+        cand_vector[w][i] = drain_enable && line_valid[w][i] && line_owner[w][i] == drain_slot && !pending && !drain_hold[i] && !(drain_issue && cand_way == 1'(w) && cand_set == 6'(i));
+      end
+      cand_next_found[w] = 1'b0;
+      cand_next_set[w] = '0;
+      for (int i = SETS - 1; i >= 0; i--) begin
+        if (cand_vector[w][i]) begin
+          cand_next_found[w] = 1'b1;
+          cand_next_set[w] = 6'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_found <= '0;
+      drain_out_valid <= 1'b0;
+    end else begin
+      cand_found <= cand_next_found;
+      drain_out_valid <= drain_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_way_set <= cand_next_set;
+    if (drain_issue) begin
+      drain_out_way <= cand_way;
+      drain_out_set <= cand_set;
+    end
+  end
+
+  // Drive the drain bus in the cycle after the read
+  assign drain_line = drain_out_valid ? line_rdata[drain_out_way] : '0;
+  assign drain_bv = drain_out_valid ? bv_rd_data[drain_out_way] : '0;
+  assign drain_tag = drain_out_valid ? tag_rdata[drain_out_way][TAG_BITS-1:0] : '0;
+  assign drain_set = drain_out_valid ? drain_out_set : '0;
+
+endmodule
