@@ -1,0 +1,154 @@
+# Floorplan of the block
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(FLOW_NETLIST)
+link_design vsb
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the standard cells, counting each flop at its scan twin's area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "flow: standard cell area %.0f um2 with scan" $cell_area]
+
+# Take macro sizes from their views
+foreach {role master_name} {line fakeram7_64x256 tag fakeram7_64x28 valid fakeregfile_64x64} {
+  set master [$db findMaster $master_name]
+  set macro_width($role) [expr {[$master getWidth] / double($dbu)}]
+  set macro_height($role) [expr {[$master getHeight] / double($dbu)}]
+}
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Size the keep-out of one row of macros and of one bank-way's mouth
+proc keepout_area {channel} {
+  global macro_width macro_height macro_halo spine_width
+  set bank_width [expr {2 * $macro_width(line) + $channel}]
+  set row [expr {(4 * $bank_width + $spine_width + 2 * $macro_halo) * ($macro_height(line) + $macro_halo)}]
+  set tag [expr {($macro_width(tag) + $macro_halo) * ($macro_height(tag) + $macro_halo)}]
+  set valid [expr {($macro_width(valid) + $macro_halo) * ($macro_height(valid) + $macro_halo)}]
+  set mouth [expr {$channel * $macro_height(valid)}]
+  return [expr {2 * $row + 8 * ($tag + $valid + $mouth)}]
+}
+
+# Size the channels from the pins of a line pair and the vertical tracks between them
+set line_master [$db findMaster fakeram7_64x256]
+set channel_pins 0
+foreach mterm [$line_master getMTerms] {
+  if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+    incr channel_pins 2
+  }
+}
+set tracks_per_um 0.0
+foreach layer_name $channel_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set tracks_per_um [expr {$tracks_per_um + $dbu / double([$layer getPitch])}]
+}
+set channel_width_min [expr {ceil($channel_pins / ($tracks_per_um * $channel_track_use) / $site_width) * $site_width}]
+puts [format "flow: %d pins per channel, %.1f tracks per um, channels at least %.2f um" $channel_pins $tracks_per_um $channel_width_min]
+
+# Widen the channels until the outline reaches its aspect ratio at the target utilization
+set channel $channel_width_min
+while 1 {
+  set width [expr {8 * $macro_width(line) + 4 * $channel + 2 * $end_margin + $spine_width}]
+  set height [expr {($cell_area / $utilization + [keepout_area $channel]) / $width}]
+  if {$width / $height >= $aspect_ratio - 0.01} {
+    break
+  }
+  set channel [expr {$channel + 4 * $site_width}]
+}
+if {$height < $width / $aspect_ratio} {
+  puts [format "flow: cells fill only %.0f um of height, outline kept at %.1f" $height $aspect_ratio]
+  set height [expr {$width / $aspect_ratio}]
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+
+# Keep the channel a whole number of nanometres, so every macro edge lands on the manufacturing grid
+set channel [expr {floor(($width - 8 * $macro_width(line) - 2 * $end_margin - $spine_width) / 4.0 * $dbu) / $dbu}]
+puts [format "flow: outline %.3f x %.3f um, channels %.2f um" $width $height $channel]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+source $flow_dir/tracks.tcl
+set_layers
+
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
+
+# Cut rows under the keep-outs, then add taps
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set keepout([$box xMin],[$box yMin]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set pieces [list [list [$row_box xMin] [$row_box xMax]]]
+  foreach name [array names keepout] {
+    lassign $keepout($name) x0 y0 x1 y1
+    if {$y1 <= [$row_box yMin] || $y0 >= [$row_box yMax]} {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$x1 <= $a || $x0 >= $b} {
+        lappend cut $piece
+        continue
+      }
+      if {$x0 > $a} {
+        lappend cut [list $a $x0]
+      }
+      if {$x1 < $b} {
+        lappend cut [list $x1 $b]
+      }
+    }
+    set pieces $cut
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$row_box xMin] [$row_box xMax]]} {
+    continue
+  }
+  set row_name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set origin_y [$row_box yMin]
+  set step [$row_site getWidth]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece a b
+    set first [expr {int(ceil(double($a) / $step)) * $step}]
+    set sites [expr {($b - $first) / $step}]
+    if {$sites < 20} {
+      continue
+    }
+    odb::dbRow_create $block ${row_name}_$index $row_site $first $origin_y $orient HORIZONTAL $sites $step
+    incr index
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master
+
+source $flow_dir/pdn.tcl
+source $flow_dir/scan_swap.tcl
+
+save_stage floorplan

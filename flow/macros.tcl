@@ -1,0 +1,121 @@
+# Macro placement
+
+# Move a macro's lower edge up or down until its M4 signal pins sit on the M4 tracks
+proc snap_to_pin_track {inst orient y direction} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set pattern [$grid getGridPatternY 0]
+  lassign $pattern origin count pitch
+  set master [$inst getMaster]
+  set pin_y 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  if {$orient in {MX R180}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+  set y_dbu [expr {round($y * $dbu)}]
+  set error [expr {($y_dbu + $pin_y - $origin) % $pitch}]
+  if {$direction eq "up" && $error > 0} {
+    set error [expr {$error - $pitch}]
+  }
+  return [expr {($y_dbu - $error) / double($dbu)}]
+}
+
+# Place one macro and keep it fixed
+proc put_macro {inst x y orient direction} {
+  global dbu
+  set x [expr {round($x * $dbu) / double($dbu)}]
+  set y [snap_to_pin_track $inst $orient $y $direction]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  return $y
+}
+
+# Block a rectangle for cells
+proc keep_out {x0 y0 x1 y1} {
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+# Find the macros of each bank-way
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set role [macro_role [$inst getName]]
+  if {$role eq ""} {
+    error "flow: macro [$inst getName] has no bank, way and part in its name"
+  }
+  set macro_inst([join $role ,]) $inst
+}
+if {[array size macro_inst] != 32} {
+  error "flow: found [array size macro_inst] macros, expected 32"
+}
+
+# Lay out the two rows: way 0 north with read data facing south, way 1 south facing north
+set bank_width [expr {2 * $macro_width(line) + $channel}]
+set row_y(0) [snap_to_pin_track $macro_inst(0,0,line_lo) MY [expr {$height - $macro_height(line)}] down]
+set row_y(1) [snap_to_pin_track $macro_inst(0,1,line_lo) R180 0.0 up]
+
+# Keep cells out of both rows and their halos, the spine between banks 1 and 2 included.
+# The spine only carries the north and south pins, and rails in it would put grid vias on every M6 track over the rows.
+set spine_x0 [expr {$end_margin + 2 * $bank_width}]
+set spine_x1 [expr {$spine_x0 + $spine_width}]
+set row_x0 [expr {$end_margin - $macro_halo}]
+set row_x1 [expr {$width - $end_margin + $macro_halo}]
+keep_out $row_x0 [expr {$row_y(0) - $macro_halo}] $row_x1 $height
+keep_out $row_x0 0 $row_x1 [expr {$row_y(1) + $macro_height(line) + $macro_halo}]
+
+# Orientations by way: line pair west and east, then the macros west and east of the mouth.
+# The tall byte-valid macro changes sides between the rows, so the two never pinch the band at one place.
+set layout(0) {MY R0 tag R0 valid MY down}
+set layout(1) {R180 MX valid MX tag R180 up}
+
+foreach way {0 1} {
+  lassign $layout($way) west_orient east_orient west_part west_part_orient east_part east_part_orient direction
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set x0 [expr {$end_margin + $bank * $bank_width + ($bank >= 2 ? $spine_width : 0)}]
+    set channel_x0 [expr {$x0 + $macro_width(line)}]
+    set channel_x1 [expr {$channel_x0 + $channel}]
+
+    # Face both line macros' pin edges into the channel
+    put_macro $macro_inst($bank,$way,line_lo) $x0 $row_y($way) $west_orient $direction
+    put_macro $macro_inst($bank,$way,line_hi) $channel_x1 $row_y($way) $east_orient $direction
+
+    # Stand the tag and byte-valid macros beside the channel mouth, pins turned away from it
+    set mouth_depth 0
+    foreach part [list $west_part $east_part] orient [list $west_part_orient $east_part_orient] side {west east} {
+      if {$side eq "west"} {
+        set x [expr {$channel_x0 - $macro_width($part)}]
+        set halo_x0 [expr {$x - $macro_halo}]
+        set halo_x1 $channel_x0
+      } else {
+        set x $channel_x1
+        set halo_x0 $channel_x1
+        set halo_x1 [expr {$x + $macro_width($part) + $macro_halo}]
+      }
+      if {$way == 0} {
+        set edge [expr {$row_y(0) - $macro_halo}]
+        set y [put_macro $macro_inst($bank,$way,$part) $x [expr {$row_y(0) - $macro_height($part)}] $orient $direction]
+        keep_out $halo_x0 [expr {$y - $macro_halo}] $halo_x1 $edge
+      } else {
+        set edge [expr {$row_y(1) + $macro_height(line) + $macro_halo}]
+        set y [put_macro $macro_inst($bank,$way,$part) $x [expr {$row_y(1) + $macro_height(line)}] $orient $direction]
+        keep_out $halo_x0 $edge $halo_x1 [expr {$y + $macro_height($part) + $macro_halo}]
+      }
+      set mouth_depth [expr {max($mouth_depth, $macro_height($part))}]
+    }
+
+    # Keep the channel's mouth free as deep as the deeper of the two
+    if {$way == 0} {
+      keep_out $channel_x0 [expr {$edge - $mouth_depth}] $channel_x1 $edge
+    } else {
+      keep_out $channel_x0 $edge $channel_x1 [expr {$edge + $mouth_depth}]
+    }
+  }
+}
+puts "flow: placed [array size macro_inst] macros"

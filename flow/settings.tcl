@@ -1,0 +1,54 @@
+# Flow settings by stage
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set slow_corner SS
+set fast_corner FF
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx*}
+set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+
+# Floorplan
+set utilization 0.63
+set aspect_ratio 2.0
+set channel_track_use 0.8
+set channel_layers {M3 M5 M7}
+set end_margin 8.0
+set spine_width 8.0
+set macro_halo 1.0
+set tap_distance 20.0
+
+# Pins
+set west_east_pin_layers {M4 M6}
+set north_south_pin_layers {M5 M7}
+
+# Power grid
+set supply_voltage 0.7
+set typical_corner TT
+set top_strap_resistance 0.01
+set macro_power_mw {fakeram7_64x256 2.0 fakeram7_64x28 0.4 fakeregfile_64x64 0.6}
+set rail_width 0.018
+set strap_layers {M8 M9}
+set strap_width 1.6
+set strap_pitch 6.0
+set macro_strap_layer M5
+set macro_strap_width 0.120
+set macro_strap_pitch 1.0
+set macro_straps 2
+set macro_strap_inset 0.5
+set macro_top_strap_pitch 4.0
+
+# Scan
+set scan_chains_core 31
+set scan_chain_ring 31
+set sync_first_stages {*sync_stage1* *reset_sync*stage1*}
+
+# Placement
+# Start signals on M2, since M1 holds the cells' pins and rails
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set place_density 0.68
+set setup_margin 0
+set macro_clock_advance 40
+set hold_buffer_delay 15
