@@ -1,0 +1,1970 @@
+// Write-set block testbench
+`timescale 1ns/1ps
+
+module vsb_tb;
+  import vsb_pkg::*;
+  import vsb_model_pkg::*;
+
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real DRIVE_DELAY_NS = 0.1;
+  localparam int SEED_WORDS = (SEED_BITS + 15) / 16;
+
+  // Clocks
+  real period_ns = 0.9;
+  real ring_phase_ns = 1.37;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  logic st_valid = 1'b0;
+  wire st_ready;
+  logic [ADDR_BITS-1:0] st_addr = '0;
+  logic [511:0] st_data = '0;
+  logic [63:0] st_mask = '0;
+  logic st_commit = 1'b0;
+  wire st_commit_ready;
+  logic [EPOCH_BITS-1:0] st_epoch = '0;
+  logic ld_valid = 1'b0;
+  logic [ADDR_BITS-1:0] ld_addr = '0;
+  logic [63:0] ld_mask = '0;
+  logic [EPOCH_BITS-1:0] ld_epoch = '0;
+  wire [511:0] ld_data;
+  wire [63:0] ld_hit;
+  wire abort_valid;
+  wire [2:0] abort_cause;
+  wire [7:0] abort_tag;
+  wire [EPOCH_BITS-1:0] abort_epoch;
+  logic sn_valid = 1'b0;
+  wire sn_ready;
+  logic [1:0] sn_type = '0;
+  logic [ADDR_BITS-1:0] sn_addr = '0;
+  logic [7:0] sn_tag = '0;
+  logic [255:0] sn_flit = '0;
+  wire cm_valid;
+  wire [255:0] cm_flit;
+  logic cm_credit = 1'b0;
+  wire dr_valid;
+  wire [ADDR_BITS-1:0] dr_addr;
+  wire [511:0] dr_data;
+  wire [63:0] dr_mask;
+  logic dr_credit = 1'b0;
+  logic [15:0] ring_in = '0;
+  logic ring_in_valid = 1'b0;
+  wire [15:0] ring_out;
+  wire ring_out_valid;
+
+  vsb dut (
+    .clk, .rst_n, .ring_clk, .ring_rst_n, .scan_en, .scan_in, .scan_out,
+    .st_valid, .st_ready, .st_addr, .st_data, .st_mask, .st_commit, .st_commit_ready, .st_epoch,
+    .ld_valid, .ld_addr, .ld_mask, .ld_epoch, .ld_data, .ld_hit,
+    .abort_valid, .abort_cause, .abort_tag, .abort_epoch,
+    .sn_valid, .sn_ready, .sn_type, .sn_addr, .sn_tag, .sn_flit,
+    .cm_valid, .cm_flit, .cm_credit,
+    .dr_valid, .dr_addr, .dr_data, .dr_mask, .dr_credit,
+    .ring_in, .ring_in_valid, .ring_out, .ring_out_valid
+  );
+
+  // Random numbers that do not depend on the simulator
+  class bench_random;
+    bit [31:0] state;
+
+    function new(bit [31:0] start);
+      state = (start == 0) ? 32'h1 : start;
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function bit [511:0] line();
+      bit [511:0] value;
+      for (int i = 0; i < 16; i++)
+        value[32*i +: 32] = next();
+      return value;
+    endfunction
+
+    function bit [63:0] mask();
+      bit [63:0] value;
+      value = {next(), next()};
+      if (value == '0)
+        value[0] = 1'b1;
+      return value;
+    endfunction
+  endclass
+
+  bench_random rng;
+
+  function automatic bit [31:0] urand();
+    return rng.next();
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + int'(rng.next() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rng.next() % 1000 < percent * 10;
+  endfunction
+
+  function automatic bit [63:0] random_mask();
+    return rng.mask();
+  endfunction
+
+  // Run selection
+  string test_name = "workload";
+  int unsigned seed = 1;
+  vsb_model model;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng = new(32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ 32'h2545_f491);
+    ring_phase_ns = 0.37 + (seed % 7) * 0.41;
+  end
+
+  initial begin
+    #0.001;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.001;
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  function automatic bit [ADDR_BITS-1:0] line_addr(bit [25:0] tag, int set, int bank);
+    return {tag, set[5:0], bank[1:0], 6'b0};
+  endfunction
+
+  function automatic line_t line_of(bit [ADDR_BITS-1:0] addr);
+    return addr[ADDR_BITS-1:6];
+  endfunction
+
+  // Request queues
+  typedef struct {
+    int at;
+    bit commit;
+    bit stale;
+    bit [ADDR_BITS-1:0] addr;
+    bit [511:0] data;
+    bit has_data;
+    bit directed;
+    bit [63:0] mask;
+  } store_item_t;
+
+  typedef struct {
+    int at;
+    bit stale;
+    bit [ADDR_BITS-1:0] addr;
+    bit [63:0] mask;
+  } load_item_t;
+
+  typedef struct {
+    int at;
+    bit [1:0] kind;
+    bit [ADDR_BITS-1:0] addr;
+    bit [7:0] tag;
+    bit [255:0] flit;
+  } snoop_item_t;
+
+  store_item_t store_queue[$];
+  load_item_t load_queue[$];
+  snoop_item_t snoop_queue[$];
+  bit store_presented = 0;
+  bit snoop_presented = 0;
+  int cycle_count = 0;
+  int last_load_cycle = -1;
+  bit feeding = 0;
+  event cycle_done;
+
+  // Core view of the epoch
+  bit [EPOCH_BITS-1:0] core_epoch = '0;
+  bit [EPOCH_BITS-1:0] latest_abort_epoch = '0;
+  int restart_at = -1;
+  int restart_delay = 1;
+  int aborts_seen = 0;
+  int last_abort_seen = -1000;
+  int last_abort_cause = 0;
+
+  // Feeders
+  int store_feed = 0;
+  int load_feed = 0;
+  int snoop_feed = 0;
+  int commit_feed = 0;
+
+  // Link partners
+  int cm_returns[$];
+  int dr_returns[$];
+  int cm_delay_min = 1;
+  int cm_delay_max = 3;
+  int dr_delay_min = 1;
+  int dr_delay_max = 3;
+  bit cm_hold = 0;
+  bit dr_hold = 0;
+
+  typedef struct {
+    bit [7:0] tag;
+    int due;
+    bit success;
+    bit hold;
+    bit promised;
+    int serial;
+  } result_t;
+
+  result_t results[$];
+  int result_mode = 0;
+  int result_delay_min = 4;
+  int result_delay_max = 12;
+  int hold_results = 0;
+  bit promise_held = 0;
+  int requests_seen = 0;
+  int recalls_total = 0;
+
+  // Observation for figures
+  int stores_taken = 0;
+  int loads_presented = 0;
+  int snoops_taken = 0;
+  int drains_seen = 0;
+  int first_drain = -1;
+  int last_drain = -1;
+  int ready_low_cycles = 0;
+  int last_ld_hit_cycle = -1;
+  int sn_taken_last = -1;
+
+  // Ring master
+  bit [15:0] ring_tx[$];
+  int ring_tx_cycle[$];
+  bit [15:0] ring_rx[$];
+  int ring_rx_cycle[$];
+  int ring_cycle = 0;
+  bit ring_drive_enable = 1;
+
+  initial begin
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    model.watching = $value$plusargs("watch_line=%h", model.watch_line);
+  end
+
+  // Core cycle: sample, check, drive
+  always @(posedge clk) begin
+    port_sample_t s;
+    s.rst_n = rst_n;
+    s.st_valid = st_valid;
+    s.st_ready = st_ready;
+    s.st_addr = st_addr;
+    s.st_data = st_data;
+    s.st_mask = st_mask;
+    s.st_commit = st_commit;
+    s.st_commit_ready = st_commit_ready;
+    s.st_epoch = st_epoch;
+    s.ld_valid = ld_valid;
+    s.ld_addr = ld_addr;
+    s.ld_mask = ld_mask;
+    s.ld_epoch = ld_epoch;
+    s.ld_data = ld_data;
+    s.ld_hit = ld_hit;
+    s.abort_valid = abort_valid;
+    s.abort_cause = abort_cause;
+    s.abort_tag = abort_tag;
+    s.abort_epoch = abort_epoch;
+    s.sn_valid = sn_valid;
+    s.sn_ready = sn_ready;
+    s.sn_type = sn_type;
+    s.sn_addr = sn_addr;
+    s.sn_tag = sn_tag;
+    s.sn_flit = sn_flit;
+    s.cm_valid = cm_valid;
+    s.cm_flit = cm_flit;
+    s.cm_credit = cm_credit;
+    s.dr_valid = dr_valid;
+    s.dr_addr = dr_addr;
+    s.dr_data = dr_data;
+    s.dr_mask = dr_mask;
+    s.dr_credit = dr_credit;
+    check_unknown();
+    model.cycle(s, cycle_count);
+    observe(s);
+    if (model.errors > MAX_REPORTED)
+      finish_run();
+    #(DRIVE_DELAY_NS);
+    drive(s);
+    cycle_count++;
+    -> cycle_done;
+  end
+
+  // Control outputs must be known once the block is out of reset
+  function automatic void check_unknown();
+    // The chunk count has no reset, so the tag alone may stay unknown in a four-state simulator
+    if (abort_valid === 1'b1 && $isunknown({abort_cause, abort_epoch}))
+      model.fail($sformatf("unknown value on the abort port: cause %b epoch %b", abort_cause, abort_epoch));
+    if (!model.alive || model.in_reset)
+      return;
+    if ($isunknown({st_ready, st_commit_ready, sn_ready, cm_valid, dr_valid, abort_valid, ld_hit}))
+      model.fail($sformatf("unknown value on a control output: st_ready %b st_commit_ready %b sn_ready %b cm_valid %b dr_valid %b abort_valid %b ld_hit %h",
+                           st_ready, st_commit_ready, sn_ready, cm_valid, dr_valid, abort_valid, ld_hit));
+    if (dr_valid === 1'b1 && $isunknown({dr_addr, dr_mask}))
+      model.fail($sformatf("unknown value on the drain port: dr_addr %h dr_mask %h", dr_addr, dr_mask));
+    if (cm_valid === 1'b1 && $isunknown(cm_flit))
+      model.fail("unknown value in a commit flit");
+
+  endfunction
+
+  int trace_from = -1;
+  int trace_to = -1;
+
+  initial begin
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
+  function automatic void observe(port_sample_t s);
+    if (cycle_count >= trace_from && cycle_count <= trace_to)
+      $display("trace %0d: st %0d/%0d c%0d cr%0d e%0d %010x m%016x d%08x | ld %0d %010x e%0d hit %016x d%08x | sn %0d/%0d t%0d %010x | ab %0d c%0d t%02x e%0d | cm %0d %01x %02x cc%0d | dr %0d %010x %016x dc%0d",
+               cycle_count, s.st_valid, s.st_ready, s.st_commit, s.st_commit_ready, s.st_epoch, s.st_addr, s.st_mask, s.st_data[31:0],
+               s.ld_valid, s.ld_addr, s.ld_epoch, s.ld_hit, s.ld_data[31:0], s.sn_valid, s.sn_ready, s.sn_type, s.sn_addr,
+               s.abort_valid, s.abort_cause, s.abort_tag, s.abort_epoch, s.cm_valid, s.cm_flit[255:252], s.cm_flit[7:0],
+               s.cm_credit, s.dr_valid, s.dr_addr, s.dr_mask, s.dr_credit);
+    if (s.st_valid && s.st_ready)
+      stores_taken++;
+    if (s.ld_valid) begin
+      loads_presented++;
+      last_load_cycle = cycle_count;
+    end
+    if (s.sn_valid && s.sn_ready) begin
+      snoops_taken++;
+      sn_taken_last = cycle_count;
+    end
+    if (!s.st_ready)
+      ready_low_cycles++;
+    if (s.ld_hit != '0)
+      last_ld_hit_cycle = cycle_count;
+    if (s.dr_valid) begin
+      drains_seen++;
+      if (first_drain < 0)
+        first_drain = cycle_count;
+      last_drain = cycle_count;
+    end
+
+    // Core restarts on the latest abort epoch
+    if (s.abort_valid) begin
+      aborts_seen++;
+      last_abort_seen = cycle_count;
+      last_abort_cause = s.abort_cause;
+      latest_abort_epoch = s.abort_epoch;
+      restart_at = cycle_count + restart_delay;
+    end
+    if (restart_at >= 0 && cycle_count >= restart_at) begin
+      core_epoch = latest_abort_epoch;
+      restart_at = -1;
+    end
+
+    // Credit returns
+    if (rst_n && model.alive && !model.in_reset) begin
+      if (s.cm_valid)
+        cm_returns.push_back(next_due(cm_returns, cm_delay_min, cm_delay_max));
+      if (s.dr_valid)
+        dr_returns.push_back(next_due(dr_returns, dr_delay_min, dr_delay_max));
+    end
+
+    // Directory results
+    while (model.requests_done.size() != 0) begin
+      request_record request;
+      result_t result;
+      request = model.requests_done.pop_front();
+      requests_seen++;
+      result.tag = request.tag;
+      result.due = cycle_count + urange(result_delay_min, result_delay_max);
+      result.success = (result_mode == 0) ? 1'b1 : (result_mode == 1) ? 1'b0 : chance(75);
+      result.hold = (hold_results > 0);
+      result.promised = promise_held;
+      result.serial = request.owner.serial;
+      if (hold_results > 0)
+        hold_results--;
+      results.push_back(result);
+    end
+    while (model.recalls_seen.size() != 0) begin
+      bit [7:0] tag;
+      tag = model.recalls_seen.pop_front();
+      recalls_total++;
+      foreach (results[i])
+        if (results[i].tag == tag && !results[i].promised) begin
+          results[i].success = 1'b0;
+          break;
+        end
+    end
+  endfunction
+
+  function automatic int next_due(ref int queue[$], input int low, input int high);
+    int due;
+    due = cycle_count + urange(low, high);
+    if (queue.size() != 0 && queue[$] > due)
+      due = queue[$];
+    return due;
+  endfunction
+
+  function automatic void drive(port_sample_t s);
+    // Retire taken transfers
+    if (store_presented && s.st_valid && s.st_ready)
+      void'(store_queue.pop_front());
+    if (snoop_presented && s.sn_valid && s.sn_ready)
+      void'(snoop_queue.pop_front());
+    store_presented = 0;
+    snoop_presented = 0;
+
+    feed();
+
+    // Directory results join the snoop queue
+    for (int i = 0; i < results.size(); i++)
+      if (!results[i].hold && results[i].due <= cycle_count) begin
+        snoop_item_t item;
+        item.at = 0;
+        item.kind = results[i].success ? SN_SUCCESS : SN_FAILURE;
+        item.addr = '0;
+        item.tag = results[i].tag;
+        item.flit = '0;
+        snoop_queue.push_back(item);
+        results.delete(i);
+        break;
+      end
+
+    // Store port
+    st_valid <= 1'b0;
+    st_commit <= 1'b0;
+    if (store_queue.size() != 0 && store_queue[0].at <= cycle_count + 1 &&
+        (!store_queue[0].commit || st_commit_ready === 1'b1)) begin
+      store_item_t item;
+      if (!store_queue[0].has_data) begin
+        store_queue[0].data = rng.line();
+        store_queue[0].has_data = 1;
+      end
+      item = store_queue[0];
+      st_valid <= 1'b1;
+      st_commit <= item.commit;
+      st_addr <= item.commit ? '0 : item.addr;
+      st_data <= item.commit ? '0 : item.data;
+      st_mask <= item.commit ? '0 : item.mask;
+      st_epoch <= item.stale ? core_epoch - 4'd1 : core_epoch;
+      store_presented = 1;
+    end
+
+    // Load port
+    ld_valid <= 1'b0;
+    if (load_queue.size() != 0 && load_queue[0].at <= cycle_count + 1) begin
+      load_item_t item;
+      item = load_queue.pop_front();
+      ld_valid <= 1'b1;
+      ld_addr <= item.addr;
+      ld_mask <= item.mask;
+      ld_epoch <= item.stale ? core_epoch - 4'd1 : core_epoch;
+    end else begin
+      ld_addr <= '0;
+      ld_mask <= '0;
+    end
+
+    // Snoop port
+    sn_valid <= 1'b0;
+    if (snoop_queue.size() != 0 && snoop_queue[0].at <= cycle_count + 1) begin
+      snoop_item_t item;
+      item = snoop_queue[0];
+      sn_valid <= 1'b1;
+      sn_type <= item.kind;
+      sn_addr <= item.addr;
+      sn_tag <= item.tag;
+      sn_flit <= item.flit;
+      snoop_presented = 1;
+    end
+
+    // Credits
+    cm_credit <= 1'b0;
+    dr_credit <= 1'b0;
+    if (!cm_hold && cm_returns.size() != 0 && cm_returns[0] <= cycle_count + 1) begin
+      void'(cm_returns.pop_front());
+      cm_credit <= 1'b1;
+    end
+    if (!dr_hold && dr_returns.size() != 0 && dr_returns[0] <= cycle_count + 1) begin
+      void'(dr_returns.pop_front());
+      dr_credit <= 1'b1;
+    end
+  endfunction
+
+  // Queue helpers
+  // Store data is drawn when the store is first presented
+  function automatic void push_store(bit [ADDR_BITS-1:0] addr, bit [63:0] mask, int at = 0, bit stale = 0);
+    store_item_t item;
+    item.at = at;
+    item.commit = 0;
+    item.stale = stale;
+    item.addr = addr;
+    item.data = '0;
+    item.has_data = 0;
+    item.directed = !feeding;
+    item.mask = mask;
+    store_queue.push_back(item);
+  endfunction
+
+  function automatic void push_commit(int at = 0);
+    store_item_t item;
+    item.at = at;
+    item.commit = 1;
+    item.stale = 0;
+    item.addr = '0;
+    item.data = '0;
+    item.has_data = 1;
+    item.directed = !feeding;
+    item.mask = '0;
+    store_queue.push_back(item);
+  endfunction
+
+  function automatic void push_load(bit [ADDR_BITS-1:0] addr, bit [63:0] mask, int at = 0, bit stale = 0);
+    load_item_t item;
+    item.at = at;
+    item.stale = stale;
+    item.addr = addr;
+    item.mask = mask;
+    load_queue.push_back(item);
+  endfunction
+
+  function automatic void push_line_snoop(bit [ADDR_BITS-1:0] addr, int at = 0);
+    snoop_item_t item;
+    item.at = at;
+    item.kind = SN_LINE;
+    item.addr = addr;
+    item.tag = '0;
+    item.flit = '0;
+    snoop_queue.push_back(item);
+  endfunction
+
+  function automatic void push_signature(bit [7:0] tag, bit [SIG_FLAT-1:0] flat, int at = 0);
+    for (int k = 0; k < SIG_FLITS; k++) begin
+      snoop_item_t item;
+      item.at = (k == 0) ? at : 0;
+      item.kind = SN_SIG;
+      item.addr = '0;
+      item.tag = tag;
+      item.flit = flat[256*k +: 256];
+      snoop_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void push_result(bit [7:0] tag, bit success, int at = 0);
+    snoop_item_t item;
+    item.at = at;
+    item.kind = success ? SN_SUCCESS : SN_FAILURE;
+    item.addr = '0;
+    item.tag = tag;
+    item.flit = '0;
+    snoop_queue.push_back(item);
+  endfunction
+
+  function automatic void release_result(bit [7:0] tag, int delay = 0);
+    foreach (results[i])
+      if (results[i].tag == tag && results[i].hold) begin
+        results[i].hold = 0;
+        results[i].due = cycle_count + delay;
+        return;
+      end
+    model.fail($sformatf("bench: no held result for tag %02x", tag));
+  endfunction
+
+  function automatic bit result_held(bit [7:0] tag);
+    foreach (results[i])
+      if (results[i].tag == tag && results[i].hold)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void set_result(bit [7:0] tag, bit success, bit promised);
+    foreach (results[i])
+      if (results[i].tag == tag) begin
+        results[i].success = success;
+        results[i].promised = promised;
+      end
+  endfunction
+
+  // Traffic feeders for the sustained runs
+  bit [25:0] feed_tag = 26'h200;
+  int feed_bank = 0;
+  int feed_first_set = 40;
+  int feed_sets = 24;
+  int store_index = 0;
+  int store_limit = 0;
+  int load_index = 0;
+  int current_store_bank = 0;
+  bit [25:0] stream_tag = 26'h200;
+  bit [ADDR_BITS-1:0] stream_addr = '0;
+  line_t pool[$];
+  int store_pause_until = 0;
+  int snoop_pause_until = 0;
+
+  function automatic void start_stores(int mode, int limit = 0);
+    store_index = 0;
+    store_limit = limit;
+    store_feed = mode;
+  endfunction
+
+  function automatic bit directed_stores();
+    foreach (store_queue[i])
+      if (store_queue[i].directed)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void feed();
+    feeding = 1;
+    if (store_feed != 0 && store_queue.size() == 0 && cycle_count >= store_pause_until)
+      feed_store();
+    if (load_feed != 0 && load_queue.size() == 0)
+      feed_load();
+    if (snoop_feed != 0 && snoop_queue.size() == 0 && cycle_count >= snoop_pause_until)
+      feed_snoop();
+    feeding = 0;
+  endfunction
+
+  function automatic void feed_store();
+    int bank;
+    int set;
+    bank = feed_bank;
+    case (store_feed)
+      // Fill lines across every bank
+      1: begin
+        bank = store_index % 4;
+        set = (store_index / 4) % 64;
+        push_store(line_addr(feed_tag + 26'((store_index / 4) / 64), set, bank), '1);
+      end
+      // Rewrite held lines on one bank, whole lines or partial lines
+      2: push_store(line_addr(26'h200, store_index % 64, bank), '1);
+      6: push_store(line_addr(26'h200, store_index % 64, bank), random_mask());
+      // New lines on one bank, one per set and way
+      3: push_store(line_addr(feed_tag + 26'((store_index / 64) % 2), store_index % 64, bank), '1);
+      // Lines in sets where the older chunk leaves a way free
+      4: begin
+        bank = store_index % 4;
+        set = feed_first_set + (store_index / 4) % feed_sets;
+        push_store(line_addr(feed_tag, set, bank), random_mask());
+      end
+      5: feed_random_store();
+      default: ;
+    endcase
+    current_store_bank = bank;
+    store_index++;
+    if (store_limit != 0 && store_index >= store_limit)
+      store_feed = 0;
+  endfunction
+
+  function automatic void feed_load();
+    load_index++;
+    // Follow the store stream's bank, and rotate while no store is offered
+    if (store_queue.size() != 0 && !store_queue[0].commit)
+      current_store_bank = int'(store_queue[0].addr[7:6]);
+    else
+      current_store_bank = load_index % 4;
+    case (load_feed)
+      // Misses on the banks the store stream is not on
+      1: push_load(line_addr(26'h300, urange(0, 7), (current_store_bank + 1) % 4), '1);
+      // Hits on the bank beside the store stream
+      2: push_load(line_addr(26'h200, urange(0, 15), (feed_bank + 1) % 4), random_mask());
+      // Hits that keep one bank's tag port busy
+      3: push_load(line_addr(stream_tag, urange(0, 63), feed_bank), '1);
+      4: begin
+        line_t line;
+        line = pool[urange(0, pool.size() - 1)];
+        push_load({line, 6'b0}, chance(50) ? 64'hffff_ffff_ffff_ffff : random_mask(), 0, chance(2));
+      end
+      6: push_load(stream_addr, '1);
+      7: push_load(line_addr(26'h1200, urange(0, 63), 1), '1);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void feed_snoop();
+    case (snoop_feed)
+      1: push_line_snoop(line_addr(26'h3000 + 26'(urand() % 4096), urange(0, 63), (current_store_bank + 2) % 4));
+      2: push_line_snoop(line_addr(26'h3000 + 26'(urand() % 4096), urange(0, 63), 2));
+      3: feed_random_snoop();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void feed_random_store();
+    line_t line;
+    if (!chance(55)) begin
+      store_pause_until = cycle_count + urange(1, 3);
+      return;
+    end
+    if (commit_feed != 0 && chance(4) && !model.overflow_pending()) begin
+      push_commit();
+      return;
+    end
+    line = pool[urange(0, pool.size() - 1)];
+    push_store({line, 6'b0}, chance(3) ? 64'h0 : (chance(40) ? 64'hffff_ffff_ffff_ffff : random_mask()),
+               0, chance(2));
+  endfunction
+
+  function automatic void feed_random_snoop();
+    line_t line;
+    int pick;
+    pick = urange(0, 999);
+    if (pick < 40) begin
+      line = pool[urange(0, pool.size() - 1)];
+      push_line_snoop({line, 6'b0});
+    end else if (pick < 80) begin
+      push_line_snoop(line_addr(26'h3000 + 26'(urand() % 4096), urange(0, 63), urange(0, 3)));
+    end else if (pick < 86) begin
+      line_t list[$];
+      list.push_back(pool[urange(0, pool.size() - 1)]);
+      if (chance(50))
+        list.push_back(line_addr(26'h5000 + 26'(urand() % 4096), urange(0, 63), urange(0, 3)) >> 6);
+      push_signature(8'h80 + 8'(urand() % 64), model.signature_of(list));
+    end else begin
+      snoop_pause_until = cycle_count + urange(1, 4);
+    end
+  endfunction
+
+  function automatic void step(string text);
+    $display("%s (cycle %0d)", text, cycle_count);
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  task automatic wait_stores_done(int limit = 4000);
+    int start;
+    start = cycle_count;
+    while (directed_stores()) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail("bench: store queue did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_feed_done(int limit = 4000);
+    int start;
+    start = cycle_count;
+    while (store_feed != 0) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail($sformatf("bench: store stream stalled at store %0d of %0d (st_ready low since the last store taken)",
+                             store_index, store_limit));
+        store_feed = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoops_done(int limit = 4000);
+    int start;
+    start = cycle_count;
+    while (snoop_queue.size() != 0) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail("bench: snoop queue did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_commit_ready(int limit = 4000);
+    int start;
+    start = cycle_count;
+    while (st_commit_ready !== 1'b1) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail("bench: st_commit_ready stayed low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_older_state(chunk_state_e state, int limit = 4000);
+    int start;
+    start = cycle_count;
+    while (model.older_state() != state) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail($sformatf("bench: older chunk never reached state %0d (now %0d)", state, model.older_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_older_gone(int limit = 6000);
+    int start;
+    start = cycle_count;
+    while (model.older_live()) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail($sformatf("bench: older chunk %02x stuck in state %0d", model.older_tag(), model.older_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_aborts(int count, int limit = 300);
+    int start;
+    start = cycle_count;
+    while (aborts_seen < count) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail($sformatf("bench: expected %0d aborts, saw %0d", count, aborts_seen));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    store_feed = 0;
+    load_feed = 0;
+    snoop_feed = 0;
+    commit_feed = 0;
+  endtask
+
+  // Quiesce: no traffic, no older chunk, every expectation resolved
+  task automatic quiesce(int limit = 8000);
+    int start;
+    stop_traffic();
+    start = cycle_count;
+    while (store_queue.size() != 0 || snoop_queue.size() != 0 || load_queue.size() != 0 ||
+           results.size() != 0 || !model.quiet() || restart_at >= 0) begin
+      @(cycle_done);
+      if (cycle_count - start > limit) begin
+        model.fail($sformatf("bench: block did not settle (stores %0d snoops %0d results %0d older %0d expectations %0d signatures %0d)",
+                             store_queue.size(), snoop_queue.size(), results.size(), model.older_state(),
+                             model.open_expectations(), model.unacked_signatures()));
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Commit the running chunk and wait until it has drained
+  task automatic commit_and_drain();
+    push_commit();
+    wait_stores_done();
+    wait_cycles(2);
+    wait_older_gone();
+  endtask
+
+  // Ring master
+  int ring_reset_cycles = 0;
+
+  always @(posedge ring_clk) begin
+    ring_reset_cycles = ring_rst_n ? 0 : ring_reset_cycles + 1;
+    if (ring_reset_cycles > 3 && ring_out_valid !== 1'b0)
+      model.fail("ring_out_valid high while the ring domain is in reset");
+    if (ring_out_valid === 1'b1) begin
+      ring_rx.push_back(ring_out);
+      ring_rx_cycle.push_back(ring_cycle);
+    end
+    if (ring_rst_n && $isunknown(ring_out_valid))
+      model.fail("unknown value on ring_out_valid");
+    #(DRIVE_DELAY_NS);
+    ring_in_valid <= 1'b0;
+    ring_in <= '0;
+    if (ring_drive_enable && ring_tx.size() != 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in <= ring_tx.pop_front();
+      ring_tx_cycle.push_back(ring_cycle + 1);
+    end
+    ring_cycle++;
+  end
+
+  task automatic ring_access(input bit write, input bit [7:0] addr, input bit [15:0] data,
+                             output bit [15:0] read_data, output bit error);
+    int start;
+    bit [15:0] header;
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    ring_tx_cycle.delete();
+    ring_tx.push_back({write ? 2'd1 : 2'd0, 6'd0, addr});
+    ring_tx.push_back(write ? data : 16'h0);
+    start = ring_cycle;
+    read_data = '0;
+    error = 1'b1;
+    while (ring_rx.size() < 2) begin
+      @(posedge ring_clk);
+      if (ring_cycle - start > 400) begin
+        model.fail($sformatf("ring %s of %02x got no response", write ? "write" : "read", addr));
+        return;
+      end
+    end
+    header = ring_rx[0];
+    if (header[15:14] != (write ? 2'd3 : 2'd2) || header[12:8] != 5'd0 || header[7:0] != addr)
+      model.fail($sformatf("ring response header %04x for %s of %02x", header, write ? "write" : "read", addr));
+    if (write && ring_rx[1] != 16'h0)
+      model.fail($sformatf("ring write response data %04x", ring_rx[1]));
+    if (ring_rx_cycle[1] != ring_rx_cycle[0] + 1)
+      model.fail("ring response flits not on consecutive cycles");
+    error = header[13];
+    read_data = ring_rx[1];
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(bit [7:0] addr, bit [15:0] data, bit expect_error = 0);
+    bit [15:0] unused;
+    bit error;
+    ring_access(1, addr, data, unused, error);
+    if (error != expect_error)
+      model.fail($sformatf("ring write of %02x: error flag %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic ring_read(input bit [7:0] addr, output bit [15:0] data, input bit expect_error = 0);
+    bit error;
+    ring_access(0, addr, 16'h0, data, error);
+    if (error != expect_error)
+      model.fail($sformatf("ring read of %02x: error flag %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic ring_expect(bit [7:0] addr, bit [15:0] value, bit [15:0] mask = 16'hffff);
+    bit [15:0] data;
+    ring_read(addr, data);
+    if ((data & mask) != (value & mask))
+      model.fail($sformatf("register %02x reads %04x, expected %04x", addr, data & mask, value & mask));
+  endtask
+
+  // Counters against the model's ranges
+  task automatic check_counters();
+    bit [15:0] value;
+    for (int i = 0; i < 8; i++) begin
+      ring_read(8'h60 + 8'(i), value);
+      if (!model.counter_ok(i, value))
+        model.fail($sformatf("counter %02x reads %0d, expected %0d to %0d", 8'h60 + i, value,
+                             model.count_min[i], model.count_max[i]));
+      else
+        $display("counter %02x = %0d", 8'h60 + i, value);
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < 8; i++)
+      ring_write(8'h60 + 8'(i), 16'h0);
+    model.clear_counters();
+  endtask
+
+  // Status register against the model's slots
+  task automatic check_status();
+    bit [15:0] value;
+    int running_slots;
+    int other;
+    ring_read(8'h52, value);
+    running_slots = (value[2:0] == SLOT_RUNNING) + (value[5:3] == SLOT_RUNNING);
+    other = (value[2:0] == SLOT_RUNNING) ? value[5:3] : value[2:0];
+    if (running_slots != 1)
+      model.fail($sformatf("status %04x shows %0d running slots", value, running_slots));
+    if (!model.older_live() && other != SLOT_FREE)
+      model.fail($sformatf("status %04x: other slot in state %0d, expected free", value, other));
+    if (value[11:8] != model.epoch)
+      model.fail($sformatf("status %04x: epoch %0d, expected %0d", value, value[11:8], model.epoch));
+    if (!model.running_count_ok(value[7:6]))
+      model.fail($sformatf("status %04x: chunk count %0d, expected %0d", value, value[7:6], model.running_tag() % 4));
+  endtask
+
+  // Resets
+  task automatic core_reset(int cycles = 8);
+    rst_n = 1'b0;
+    core_epoch = '0;
+    restart_at = -1;
+    cm_returns.delete();
+    dr_returns.delete();
+    wait_cycles(cycles);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    wait_cycles(12);
+    if (!model.alive || model.in_reset)
+      model.fail("block did not report the end of reset");
+  endtask
+
+  task automatic ring_reset(int cycles = 6);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(DRIVE_DELAY_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Seeds for the hashes
+  bit [SEED_BITS-1:0] shadow_seeds;
+  bit [SEED_BITS-1:0] active_seeds;
+  bit [5:0] core_number = 6'h2a;
+
+  function automatic bit [15:0] seed_word(bit [SEED_BITS-1:0] seeds, int word);
+    bit [15:0] value;
+    value = '0;
+    for (int i = 0; i < 16; i++)
+      if (16 * word + i < SEED_BITS)
+        value[i] = seeds[16 * word + i];
+    return value;
+  endfunction
+
+  function automatic bit [15:0] seed_mask(int word);
+    bit [15:0] value;
+    value = '0;
+    for (int i = 0; i < 16; i++)
+      value[i] = (16 * word + i < SEED_BITS);
+    return value;
+  endfunction
+
+  task automatic write_shadow(bit [SEED_BITS-1:0] seeds);
+    for (int w = 0; w < SEED_WORDS; w++)
+      ring_write(8'(w), seed_word(seeds, w));
+  endtask
+
+  task automatic read_active(output bit [SEED_BITS-1:0] seeds);
+    bit [15:0] value;
+    seeds = '0;
+    for (int w = 0; w < SEED_WORDS; w++) begin
+      ring_read(8'h80 + 8'(w), value);
+      for (int i = 0; i < 16; i++)
+        if (16 * w + i < SEED_BITS)
+          seeds[16 * w + i] = value[i];
+    end
+  endtask
+
+  task automatic bring_up();
+    bit [15:0] value;
+    bit [SEED_BITS-1:0] random_seeds;
+    $display("bring-up: reset, core number %02x, seeds", core_number);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(10);
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_cycles(12);
+    if (!model.alive) begin
+      model.fail("no abort with cause reset after the first reset");
+      finish_run();
+    end
+    for (int i = 0; i < SEED_BITS; i += 32)
+      random_seeds[i +: 32] = urand();
+    shadow_seeds = random_seeds;
+    ring_write(8'h50, {10'h0, core_number});
+    write_shadow(shadow_seeds);
+    ring_write(8'h51, 16'h1);
+    model.set_core(core_number);
+
+    // Reset with the copy pending, since both slots are certainly free inside a reset
+    core_reset();
+    ring_read(8'h51, value);
+    read_active(active_seeds);
+    if (active_seeds != shadow_seeds)
+      $display("bring-up: active seeds differ from the shadow set (copy pending %0d), using the active set", value[0]);
+    model.set_seeds(active_seeds);
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
+  endtask
+
+  // Finish
+  bit finishing = 0;
+  function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("run %s: %0d errors", test_name, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  task automatic end_run();
+    $display("run %s: %0d cycles, %0d stores, %0d loads, %0d snoops, %0d lines drained, %0d aborts, %0d commits",
+             test_name, cycle_count, stores_taken, loads_presented, snoops_taken, drains_seen, aborts_seen,
+             model.commits_ok);
+    $display("FIGURE cycles %0d", cycle_count);
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(60_000.0);
+    model.fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  // Rate over a window, in bytes per ns
+  function automatic real gbps(int transfers, int cycles);
+    if (cycles <= 0)
+      return 0.0;
+    return 64.0 * transfers / (cycles * period_ns);
+  endfunction
+
+  // Shared steps
+  task automatic fill(bit [25:0] tag, int count, int first_set = 0);
+    for (int i = 0; i < count; i++)
+      push_store(line_addr(tag + 26'((first_set + i / 4) / 64), (first_set + i / 4) % 64, i % 4), '1);
+  endtask
+
+  function automatic bit take_held_result(bit [7:0] tag);
+    foreach (results[i])
+      if (results[i].tag == tag) begin
+        results.delete(i);
+        return 1;
+      end
+    model.fail($sformatf("bench: no result to take for tag %02x", tag));
+    return 0;
+  endfunction
+
+  task automatic commit_held(output bit [7:0] tag);
+    hold_results = 1;
+    push_commit();
+    wait_stores_done();
+    wait_older_state(PENDING);
+    tag = model.older_tag();
+  endtask
+
+  task automatic wait_load_hit(output int latency);
+    int previous_hit;
+    int start;
+    previous_hit = last_ld_hit_cycle;
+    start = cycle_count;
+    latency = -1;
+    while (last_ld_hit_cycle == previous_hit) begin
+      @(cycle_done);
+      if (cycle_count - start > 30) begin
+        model.fail("bench: latency probe load returned no hit");
+        return;
+      end
+    end
+    latency = last_ld_hit_cycle - last_load_cycle;
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    int start;
+    int stores0;
+    int loads0;
+    int snoops0;
+    int drains0;
+    int cycles;
+    int latency;
+    real store_rate;
+    real load_rate;
+    real snoop_rate;
+
+    step("workload: load latency on each bank");
+    for (int b = 0; b < 4; b++)
+      push_store(line_addr(26'h100, 50, b), '1);
+    wait_stores_done();
+    wait_cycles(12);
+    for (int b = 0; b < 4; b++) begin
+      push_load(line_addr(26'h100, 50, b), '1);
+      wait_load_hit(latency);
+      if (latency >= 0)
+        $display("FIGURE load_latency_bank%0d %0d", b, latency);
+      wait_cycles(8);
+    end
+
+    step("workload: fill 400 lines with loads and snoops on the other banks");
+    feed_tag = 26'h200;
+    start_stores(1, 400);
+    load_feed = 1;
+    snoop_feed = 1;
+    wait_feed_done();
+    wait_stores_done();
+
+    step("workload: steady window, stores on bank 0, loads on bank 1, snoops on bank 2");
+    feed_bank = 0;
+    start_stores(2);
+    load_feed = 2;
+    snoop_feed = 2;
+    wait_cycles(40);
+    start = cycle_count;
+    stores0 = stores_taken;
+    loads0 = loads_presented;
+    snoops0 = snoops_taken;
+    wait_cycles(600);
+    cycles = cycle_count - start;
+    store_rate = gbps(stores_taken - stores0, cycles);
+    load_rate = gbps(loads_presented - loads0, cycles);
+    snoop_rate = gbps(snoops_taken - snoops0, cycles);
+    $display("workload: %0d stores, %0d loads, %0d snoops in %0d cycles", stores_taken - stores0,
+             loads_presented - loads0, snoops_taken - snoops0, cycles);
+    $display("FIGURE store_gbps %0.2f", store_rate);
+    $display("FIGURE load_gbps %0.2f", load_rate);
+    $display("FIGURE snoop_gbps %0.2f", snoop_rate);
+
+    // Partial stores into held lines need a read, merge and write each
+    start_stores(6);
+    wait_cycles(20);
+    start = cycle_count;
+    stores0 = stores_taken;
+    wait_cycles(300);
+    $display("RATE partial_store_gbps %0.2f (%0d partial stores into held lines in %0d cycles)",
+             gbps(stores_taken - stores0, cycle_count - start), stores_taken - stores0, cycle_count - start);
+
+    step("workload: commit and drain while loads, snoops and the next chunk go on");
+    store_feed = 0;
+    wait_stores_done();
+    push_commit();
+    wait_stores_done();
+    feed_tag = 26'h600;
+    start_stores(4);
+    load_feed = 1;
+    snoop_feed = 1;
+    dr_delay_min = 1;
+    dr_delay_max = 3;
+    wait_older_state(DRAINING);
+    drains0 = drains_seen;
+    first_drain = -1;
+    wait_older_gone();
+    if (first_drain >= 0) begin
+      $display("workload: %0d lines drained in %0d cycles", drains_seen - drains0, last_drain - first_drain + 1);
+      $display("FIGURE drain_gbps %0.2f", gbps(drains_seen - drains0, last_drain - first_drain + 1));
+    end else
+      model.fail("bench: no line drained in the workload");
+
+    store_feed = 0;
+    wait_stores_done();
+    commit_and_drain();
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
+  // Signature of a line that neither slot has touched
+  function automatic bit [SIG_FLAT-1:0] quiet_signature();
+    line_t list[$];
+    bit [SIG_FLAT-1:0] flat;
+    for (int tries = 0; tries < 1000; tries++) begin
+      list.delete();
+      list.push_back(line_of(line_addr(26'h3F0000 + 26'(urand() % 65536), urange(0, 63), urange(0, 3))));
+      flat = model.signature_of(list);
+      if (!model.meets(model.running, flat, 1, 0, NEVER) && !model.meets(model.running, flat, 0, 0, NEVER) &&
+          (model.older == null || (!model.meets(model.older, flat, 1, 0, NEVER) &&
+                                   !model.meets(model.older, flat, 0, 0, NEVER))))
+        return flat;
+    end
+    model.fail("bench: no signature found that meets no chunk");
+    return flat;
+  endfunction
+
+  // Resets alone in mid-traffic
+  task automatic test_reset();
+    int start;
+    bit [7:0] old_tag;
+    bit [15:0] value;
+    bit [SEED_BITS-1:0] seeds_after;
+    int drained_before;
+
+    step("reset: core reset in the middle of a commit packet");
+    fill(26'h700, 40);
+    load_feed = 1;
+    wait_stores_done();
+    wait_cycles(20);
+
+    // Use up credits with acknowledges so that the request stops after its write signature
+    cm_hold = 1;
+    for (int i = 0; i < COMMIT_CREDITS - 1 - SIG_FLITS; i++)
+      push_signature(8'hc0 + 8'(i), quiet_signature());
+    wait_snoops_done();
+    push_commit();
+    wait_stores_done();
+    snoop_feed = 1;
+    start = cycle_count;
+    while (model.packet_index < SIG_FLITS && cycle_count - start < 400)
+      @(cycle_done);
+    wait_cycles(6);
+    if (model.packet_left == 0)
+      model.fail("bench: commit request was not held in the middle");
+    $display("reset: %0d of %0d flits of the request sent", model.packet_index + 1, 2 * SIG_FLITS + 1);
+    old_tag = model.older_tag();
+    feed_tag = 26'h780;
+    start_stores(4);
+    wait_cycles(3);
+    core_reset(8);
+    cm_hold = 0;
+    push_result(old_tag, 1);
+    wait_cycles(50);
+    store_feed = 0;
+    wait_stores_done();
+    commit_and_drain();
+    check_status();
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
+    read_active(seeds_after);
+    if (seeds_after != active_seeds)
+      model.fail("active seeds changed across a core reset");
+    for (int w = 0; w < SEED_WORDS; w += 25)
+      ring_expect(8'(w), seed_word(shadow_seeds, w), seed_mask(w));
+
+    step("reset: core reset in the middle of a drain, ring read inside the reset");
+    fill(26'h800, 64);
+    wait_stores_done();
+    dr_delay_min = 5;
+    dr_delay_max = 9;
+    push_commit();
+    wait_stores_done();
+    wait_older_state(DRAINING);
+    drained_before = drains_seen;
+    while (drains_seen < drained_before + 10)
+      @(cycle_done);
+    rst_n = 1'b0;
+    core_epoch = '0;
+    restart_at = -1;
+    cm_returns.delete();
+    dr_returns.delete();
+    wait_cycles(10);
+    ring_read(8'h50, value, 1);
+    wait_cycles(10);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    wait_cycles(12);
+    dr_delay_min = 1;
+    dr_delay_max = 3;
+    feed_tag = 26'h880;
+    start_stores(4);
+    wait_cycles(60);
+    store_feed = 0;
+    wait_stores_done();
+    commit_and_drain();
+
+    step("reset: ring reset in the middle of a ring packet");
+    feed_tag = 26'h8c0;
+    start_stores(4);
+    ring_tx.push_back({2'd1, 6'd0, 8'h50});
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_drive_enable = 0;
+    ring_tx.delete();
+    fork
+      ring_reset(10);
+      begin
+        repeat (5) @(posedge ring_clk);
+        ring_rx.delete();
+        ring_drive_enable = 1;
+        ring_tx.push_back({2'd0, 6'd0, 8'h53});
+        ring_tx.push_back(16'h0);
+      end
+    join
+    if (ring_rx.size() != 0)
+      model.fail("ring answered a request sent while the ring domain was in reset");
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
+    ring_expect(8'h53, 16'(SIG_BITS));
+    wait_cycles(40);
+    store_feed = 0;
+    wait_stores_done();
+    commit_and_drain();
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
+  // Aborts of every cause with stale requests around them
+  task automatic aborts_case_snoop();
+    bit [ADDR_BITS-1:0] read_line;
+    int aborts_before;
+    step("abort: line snoop on the read signature");
+    read_line = line_addr(26'hA10, 9, 1);
+    for (int i = 1; i <= 4; i++)
+      push_store(line_addr(26'hA00, i, 0), random_mask());
+    push_load(read_line, '1);
+    wait_cycles(12);
+    aborts_before = aborts_seen;
+    push_line_snoop(read_line);
+    for (int i = 0; i < 6; i++)
+      push_store(line_addr(26'hA20, i, 3), '1, cycle_count + 2 + i);
+    wait_aborts(aborts_before + 1);
+    for (int i = 0; i < 4; i++)
+      push_store(line_addr(26'hA30, i, 2), '1, 0, 1);
+    push_load(line_addr(26'hA30, 0, 2), '1, 0, 1);
+    wait_cycles(20);
+    push_load(line_addr(26'hA20, 0, 3), '1);
+    push_load(line_addr(26'hA30, 1, 2), '1);
+    wait_cycles(10);
+  endtask
+
+  task automatic test_abort();
+    bit [7:0] tag;
+    int aborts_before;
+    int first_abort;
+    line_t candidate;
+    bit found;
+    restart_delay = 3;
+    feed_tag = 26'h900;
+    start_stores(4);
+    load_feed = 1;
+    wait_cycles(30);
+
+    aborts_case_snoop();
+
+    step("abort: incoming signature on the write signature");
+    for (int i = 0; i < 4; i++)
+      push_store(line_addr(26'hA40, i, 1), '1);
+    wait_stores_done();
+    wait_cycles(14);
+    aborts_before = aborts_seen;
+    begin
+      line_t list[$];
+      list.push_back(line_of(line_addr(26'hA40, 2, 1)));
+      push_signature(8'h77, model.signature_of(list));
+    end
+    wait_aborts(aborts_before + 1);
+    wait_cycles(20);
+
+    step("abort: commit failure of the pending chunk");
+    for (int i = 0; i < 6; i++)
+      push_store(line_addr(26'hA50, i, i % 4), '1);
+    commit_held(tag);
+    for (int i = 0; i < 6; i++)
+      push_store(line_addr(26'hA60, i, i % 4), '1);
+    wait_stores_done();
+    aborts_before = aborts_seen;
+    set_result(tag, 0, 0);
+    release_result(tag);
+    wait_aborts(aborts_before + 1);
+    wait_cycles(20);
+
+    step("abort: overflow of a set");
+    aborts_before = aborts_seen;
+    push_store(line_addr(26'hB01, 7, 2), '1);
+    push_store(line_addr(26'hB02, 7, 2), '1);
+    push_store(line_addr(26'hB03, 7, 2), '1);
+    push_load(line_addr(26'hB03, 7, 2), '1, cycle_count + 4);
+    wait_aborts(aborts_before + 1);
+    wait_cycles(20);
+
+    step("abort: two aborts in consecutive cycles");
+    for (int i = 0; i < 4; i++)
+      push_store(line_addr(26'hB10, i, i), '1);
+    commit_held(tag);
+    void'(take_held_result(tag));
+    push_load(line_addr(26'hB20, 3, 3), '1);
+    push_store(line_addr(26'hB30, 3, 0), '1);
+    wait_cycles(12);
+    aborts_before = aborts_seen;
+    push_line_snoop(line_addr(26'hB20, 3, 3));
+    push_result(tag, 0);
+    wait_aborts(aborts_before + 1);
+    first_abort = last_abort_seen;
+    wait_aborts(aborts_before + 2);
+    $display("abort: second abort %0d cycles after the first", last_abort_seen - first_abort);
+    wait_cycles(20);
+
+    step("abort: write-signature hit without a held line");
+    fill(26'hC00, 160);
+    wait_stores_done();
+    wait_cycles(14);
+    found = 0;
+    for (int i = 0; i < 40000 && !found; i++) begin
+      candidate = line_of(line_addr(26'h3C000 + 26'(urand() % 65536), urange(0, 63), urange(0, 3)));
+      if (model.in_write_signature(model.running, candidate) && !model.in_read_signature(model.running, candidate) &&
+          !model.running.lines.exists(candidate))
+        found = 1;
+    end
+    if (found) begin
+      aborts_before = aborts_seen;
+      push_line_snoop({candidate, 6'b0});
+      wait_cycles(60);
+      $display("abort: false write hit gave %0d aborts", aborts_seen - aborts_before);
+    end else
+      step("abort: no write-signature false positive found");
+    store_feed = 0;
+    wait_stores_done();
+    commit_and_drain();
+    quiesce();
+    check_counters();
+  endtask
+
+  // Recalls, restarts and tag reuse
+  task automatic test_recall();
+    bit [7:0] tag;
+    bit [7:0] tag0;
+    bit [7:0] tag2;
+    int aborts_before;
+    bit [ADDR_BITS-1:0] read_line;
+    bit [ADDR_BITS-1:0] probe;
+    load_feed = 1;
+
+    step("recall: line snoop aborts the pending chunk");
+    read_line = line_addr(26'hD00, 5, 2);
+    fill(26'hD10, 8);
+    push_load(read_line, '1);
+    commit_held(tag);
+    aborts_before = aborts_seen;
+    push_line_snoop(read_line);
+    wait_aborts(aborts_before + 1);
+    wait_cycles(40);
+    release_result(tag);
+    wait_cycles(40);
+
+    step("recall: incoming signature aborts the pending chunk");
+    read_line = line_addr(26'hD20, 6, 1);
+    fill(26'hD30, 8);
+    push_load(read_line, '1);
+    commit_held(tag);
+    aborts_before = aborts_seen;
+    begin
+      line_t list[$];
+      list.push_back(line_of(read_line));
+      push_signature(8'h55, model.signature_of(list));
+    end
+    wait_aborts(aborts_before + 1);
+    wait_cycles(40);
+    release_result(tag);
+    wait_cycles(40);
+
+    step("recall: two aborts before one restart");
+    restart_delay = 16;
+    fill(26'hD40, 8);
+    commit_held(tag);
+    void'(take_held_result(tag));
+    read_line = line_addr(26'hD50, 7, 3);
+    push_load(read_line, '1);
+    wait_cycles(12);
+    aborts_before = aborts_seen;
+    push_line_snoop(read_line);
+    push_result(tag, 0, cycle_count + 4);
+    wait_aborts(aborts_before + 2);
+    wait_cycles(24);
+    if (core_epoch != model.epoch)
+      model.fail($sformatf("bench: core epoch %0d after restart, block epoch %0d", core_epoch, model.epoch));
+    restart_delay = 1;
+    fill(26'hD60, 12);
+    wait_stores_done();
+    commit_and_drain();
+
+    step("recall: incoming signature while a load of its line is presented");
+    probe = line_addr(26'hD70, 11, 1);
+    aborts_before = aborts_seen;
+    begin
+      line_t list[$];
+      list.push_back(line_of(probe));
+      load_feed = 0;
+      wait_snoops_done();
+      wait_cycles(2);
+      push_signature(8'h66, model.signature_of(list), cycle_count + 4);
+      push_load(probe, '1, cycle_count + 4 + SIG_FLITS / 2);
+    end
+    wait_aborts(aborts_before + 1);
+    load_feed = 1;
+    wait_cycles(30);
+
+    step("recall: tag reuse after two double aborts");
+    promise_held = 1;
+    read_line = line_addr(26'hE00, 3, 0);
+    fill(26'hE10, 6);
+    push_load(read_line, '1);
+    commit_held(tag0);
+    push_line_snoop(read_line);
+    wait_cycles(40);
+    read_line = line_addr(26'hE20, 4, 0);
+    fill(26'hE30, 6);
+    push_load(read_line, '1);
+    commit_held(tag2);
+    push_line_snoop(read_line);
+    wait_cycles(40);
+    promise_held = 0;
+    if (model.running_tag() != tag0)
+      $display("recall: running tag %02x, first pending tag was %02x", model.running_tag(), tag0);
+    fill(26'hE40, 8);
+    push_commit();
+    wait_stores_done();
+    wait_cycles(80);
+    if (model.older_state() != WAITING)
+      $display("recall: new chunk in state %0d while tag %02x is outstanding", model.older_state(), tag0);
+    release_result(tag0);
+    wait_cycles(60);
+    release_result(tag2);
+    wait_older_gone();
+    quiesce();
+    check_counters();
+  endtask
+
+  // Pipeline hazards
+  task automatic test_pipeline();
+    bit [7:0] tag;
+    int start;
+    int stores0;
+    int base;
+    bit [ADDR_BITS-1:0] x;
+    bit [ADDR_BITS-1:0] y;
+    bit [ADDR_BITS-1:0] z;
+
+    step("pipeline: stores at one per cycle while the older chunk commits and drains");
+    fill(26'hF00, 200);
+    wait_stores_done();
+    feed_tag = 26'hF80;
+    push_commit();
+    wait_stores_done();
+    start = cycle_count;
+    stores0 = stores_taken;
+    feed_first_set = 0;
+    feed_sets = 64;
+    start_stores(4);
+    load_feed = 1;
+    snoop_feed = 1;
+    result_delay_min = 30;
+    result_delay_max = 30;
+    wait_older_gone();
+    $display("RATE f1_store_gbps %0.2f (%0d stores in %0d cycles)", gbps(stores_taken - stores0, cycle_count - start),
+             stores_taken - stores0, cycle_count - start);
+    result_delay_min = 4;
+    result_delay_max = 12;
+    store_feed = 0;
+    feed_first_set = 40;
+    feed_sets = 24;
+    wait_stores_done();
+    commit_and_drain();
+    snoop_feed = 0;
+    load_feed = 0;
+
+    step("pipeline: two partial stores and a load at every spacing");
+    base = cycle_count + 8;
+    for (int a = 0; a < 6; a++)
+      for (int l = 0; l < 6; l++) begin
+        x = line_addr(26'h1000 + 26'(a * 8 + l), (a * 6 + l) % 64, (a + l) % 4);
+        push_store(x, 64'h0000_00ff_0000_ffff, base);
+        push_store(x, 64'h0000_0000_00ff_ff00, base + 1 + a);
+        push_load(x, '1, base + 1 + a + l);
+        base += 14;
+      end
+    wait_stores_done();
+    wait_cycles(20);
+    for (int a = 0; a < 6; a++)
+      for (int l = 0; l < 6; l++)
+        push_load(line_addr(26'h1000 + 26'(a * 8 + l), (a * 6 + l) % 64, (a + l) % 4), random_mask());
+    wait_cycles(60);
+    commit_and_drain();
+
+    step("pipeline: copy on write of a pending line");
+    x = line_addr(26'h1100, 12, 3);
+    push_store(x, 64'h0000_0000_ffff_ffff);
+    commit_held(tag);
+    push_store(x, 64'hffff_ffff_0000_0000);
+    push_load(x, '1, cycle_count + 6);
+    wait_stores_done();
+    wait_cycles(12);
+    release_result(tag);
+    wait_older_gone();
+    commit_and_drain();
+
+    step("pipeline: copy on write of a line whose chunk waits to commit");
+    x = line_addr(26'h1180, 13, 2);
+    push_store(x, 64'h0000_0000_ffff_ffff);
+    wait_stores_done();
+    hold_results = 1;
+    push_commit();
+    push_store(x, 64'hffff_ffff_0000_0000);
+    push_load(x, '1, cycle_count + 8);
+    wait_stores_done();
+    wait_older_state(PENDING);
+    wait_cycles(12);
+    release_result(model.older_tag());
+    wait_older_gone();
+    commit_and_drain();
+
+    step("pipeline: copy on write from the older chunk's second way");
+    x = line_addr(26'h11c0, 14, 1);
+    push_store(x, 64'h0000_0000_0000_ffff);
+    commit_held(tag);
+    push_store(x, 64'h0000_0000_ffff_0000);
+    wait_stores_done();
+    wait_cycles(6);
+    release_result(tag);
+    wait_older_gone();
+    commit_held(tag);
+    push_store(x, 64'h0000_ffff_0000_0000);
+    push_load(x, '1, cycle_count + 8);
+    wait_stores_done();
+    wait_cycles(12);
+    release_result(tag);
+    wait_older_gone();
+    commit_and_drain();
+
+    step("pipeline: copy on write of a line that an aborted chunk held before");
+    x = line_addr(26'h11e0, 15, 1);
+    push_store(x, 64'h0000_0000_0000_00ff);
+    push_store(line_addr(26'h11e1, 15, 1), '1);
+    push_load(line_addr(26'h11e2, 22, 2), '1);
+    wait_stores_done();
+    wait_cycles(12);
+    start = aborts_seen;
+    push_line_snoop(line_addr(26'h11e2, 22, 2));
+    wait_aborts(start + 1);
+    wait_cycles(4);
+    push_store(x, 64'h0000_0000_0000_ff00);
+    commit_held(tag);
+    push_store(x, 64'h0000_0000_00ff_0000);
+    push_load(x, '1, cycle_count + 8);
+    wait_stores_done();
+    wait_cycles(12);
+    release_result(tag);
+    wait_older_gone();
+    commit_and_drain();
+
+    step("pipeline: snoop behind a one-bank load stream");
+    for (int s = 0; s < 64; s++)
+      push_store(line_addr(26'h1400, s, 3), '1);
+    wait_stores_done();
+    wait_cycles(14);
+    feed_bank = 3;
+    load_feed = 3;
+    stream_tag = 26'h1400;
+    wait_cycles(20);
+    start = aborts_seen;
+    push_line_snoop(line_addr(26'h1400, 5, 3));
+    push_line_snoop(line_addr(26'h3fff, 9, 0));
+    wait_aborts(start + 1, 200);
+    $display("pipeline: snoop behind the load stream aborted with cause %0d", last_abort_cause);
+    wait_snoops_done(60);
+    load_feed = 0;
+    wait_cycles(20);
+
+    step("pipeline: drained way reused while loads hold the tag port");
+    x = line_addr(26'h1500, 9, 2);
+    z = line_addr(26'h1501, 9, 2);
+    y = line_addr(26'h1502, 9, 2);
+    push_store(x, '1);
+    commit_held(tag);
+    push_store(z, '1);
+    wait_stores_done();
+    release_result(tag);
+    wait_older_gone();
+    stream_addr = z;
+    load_feed = 6;
+    wait_cycles(4);
+    push_store(y, '1);
+    wait_cycles(1);
+    for (int i = 0; i < 6; i++) begin
+      push_load(x, '1);
+      push_load(y, '1);
+    end
+    wait_stores_done();
+    wait_cycles(20);
+    load_feed = 0;
+    push_load(x, '1);
+    push_load(y, '1);
+    push_load(z, '1);
+    wait_cycles(12);
+    commit_and_drain();
+
+    step("pipeline: store to the older line then a new line of the same set");
+    x = line_addr(26'h1600, 17, 1);
+    y = line_addr(26'h1601, 17, 1);
+    push_store(x, 64'h0000_0000_0000_00ff);
+    commit_held(tag);
+    base = cycle_count + 6;
+    push_store(x, 64'h0000_0000_0000_ff00, base);
+    push_store(y, 64'h0000_0000_00ff_0000, base + 1);
+    push_load(x, '1, base + 2);
+    push_load(y, '1, base + 3);
+    push_load(y, '1, base + 8);
+    wait_cycles(30);
+    release_result(tag);
+    wait_older_gone();
+    push_load(x, '1);
+    push_load(y, '1);
+    wait_stores_done();
+    wait_cycles(12);
+    commit_and_drain();
+
+    // Last in the run, because a store port that stays stalled here would hold up every later case
+    step("pipeline: new lines on bank 0 with loads on bank 1 and snoops on bank 2");
+    for (int s = 0; s < 64; s++)
+      push_store(line_addr(26'h1200, s, 1), '1);
+    wait_stores_done();
+    feed_bank = 0;
+    feed_tag = 26'h1300;
+    start = cycle_count;
+    stores0 = stores_taken;
+    start_stores(3, 128);
+    load_feed = 7;
+    snoop_feed = 2;
+    wait_feed_done();
+    wait_stores_done();
+    $display("RATE f5_store_gbps %0.2f (%0d stores in %0d cycles)", gbps(stores_taken - stores0, cycle_count - start),
+             stores_taken - stores0, cycle_count - start);
+    load_feed = 0;
+    snoop_feed = 0;
+    commit_and_drain();
+
+    quiesce();
+    check_counters();
+  endtask
+
+  // Register ring and seed copy
+  task automatic test_ring();
+    bit [15:0] value;
+    bit [SEED_BITS-1:0] new_seeds;
+    bit [SEED_BITS-1:0] seen;
+
+    step("ring: register map");
+    ring_expect(8'h53, 16'(SIG_BITS));
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
+    check_status();
+    ring_read(8'h54, value, 1);
+    if (value != 16'h0)
+      model.fail("unused address 54 reads nonzero");
+    ring_read(8'h6f, value, 1);
+    ring_read(8'hcd, value, 1);
+    ring_read(8'hff, value, 1);
+    ring_write(8'h70, 16'h1234, 1);
+    ring_write(8'hee, 16'h1234, 1);
+    for (int w = 0; w < SEED_WORDS; w++)
+      ring_expect(8'(w), seed_word(shadow_seeds, w), seed_mask(w));
+
+    step("ring: stale-epoch counter and clear on write");
+    clear_counters();
+    push_store(line_addr(26'h1700, 1, 1), '1, 0, 1);
+    push_load(line_addr(26'h1700, 1, 1), '1, 0, 1);
+    wait_cycles(20);
+    check_counters();
+    ring_write(8'h66, 16'h0);
+    model.count_min[6] = 0;
+    model.count_max[6] = 0;
+    ring_expect(8'h66, 16'h0);
+
+    step("ring: requests and responses for other nodes pass through");
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    ring_tx_cycle.delete();
+    ring_tx.push_back({2'd0, 6'd3, 8'h52});
+    ring_tx.push_back(16'h0);
+    repeat (6) @(posedge ring_clk);
+    if (ring_rx.size() != 2 || ring_rx[0] != {2'd0, 6'd2, 8'h52} || ring_rx[1] != 16'h0 ||
+        ring_rx_cycle[0] != ring_tx_cycle[0] + 2)
+      model.fail($sformatf("passing request: %0d flits, first %04x, sent in ring cycle %0d, seen in %0d",
+                           ring_rx.size(), ring_rx.size() ? ring_rx[0] : 16'h0, ring_tx_cycle[0],
+                           ring_rx_cycle.size() ? ring_rx_cycle[0] : -1));
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    ring_tx_cycle.delete();
+    ring_tx.push_back({2'd2, 1'b1, 5'd0, 8'h33});
+    ring_tx.push_back(16'hbeef);
+    repeat (6) @(posedge ring_clk);
+    if (ring_rx.size() != 2 || ring_rx[0] != {2'd2, 1'b1, 5'd0, 8'h33} || ring_rx[1] != 16'hbeef ||
+        ring_rx_cycle[0] != ring_tx_cycle[0] + 2)
+      model.fail($sformatf("passing response: %0d flits, first %04x, sent in ring cycle %0d, seen in %0d",
+                           ring_rx.size(), ring_rx.size() ? ring_rx[0] : 16'h0, ring_tx_cycle[0],
+                           ring_rx_cycle.size() ? ring_rx_cycle[0] : -1));
+
+    step("ring: seed writes while chunks run");
+    for (int i = 0; i < SEED_BITS; i += 32)
+      new_seeds[i +: 32] = urand();
+    pool_setup();
+    start_stores(5);
+    load_feed = 4;
+    commit_feed = 1;
+    result_mode = 0;
+    write_shadow(new_seeds);
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
+    for (int w = 0; w < SEED_WORDS; w += 19)
+      ring_expect(8'(w), seed_word(new_seeds, w), seed_mask(w));
+    ring_write(8'h51, 16'h1);
+    ring_expect(8'h51, 16'h1, 16'h1);
+    for (int w = 0; w < 4; w++)
+      ring_expect(8'h80 + 8'(w), seed_word(active_seeds, w), seed_mask(w));
+    wait_cycles(300);
+    ring_expect(8'h51, 16'h1, 16'h1);
+    read_active(seen);
+    if (seen != active_seeds)
+      model.fail("active seeds changed while chunks were running");
+
+    step("ring: seed copy once both slots are free");
+    stop_traffic();
+    wait_stores_done();
+    commit_and_drain();
+    quiesce();
+    ring_read(8'h51, value);
+    if (value[0]) begin
+      step("ring: copy still pending with an empty running chunk, resetting the core");
+      core_reset();
+      ring_read(8'h51, value);
+    end
+    read_active(seen);
+    if (value[0] || seen != new_seeds)
+      model.fail($sformatf("seed copy did not take effect with both slots free (pending %0d)", value[0]));
+    else begin
+      active_seeds = new_seeds;
+      model.set_seeds(new_seeds);
+    end
+    start_stores(5);
+    load_feed = 4;
+    commit_feed = 1;
+    wait_cycles(400);
+    stop_traffic();
+    wait_stores_done();
+    commit_and_drain();
+    quiesce();
+    check_counters();
+  endtask
+
+  // Random traffic on a small pool of lines
+  task automatic pool_setup();
+    pool.delete();
+    for (int b = 0; b < 4; b++)
+      for (int s = 3; s < 7; s++)
+        for (int t = 0; t < 2; t++)
+          pool.push_back(line_of(line_addr(26'h2000 + 26'(t), s, b)));
+    pool.push_back(line_of(line_addr(26'h2002, 4, 0)));
+    pool.push_back(line_of(line_addr(26'h2002, 5, 1)));
+  endtask
+
+  task automatic test_random();
+    int length;
+    pool_setup();
+    restart_delay = urange(1, 4);
+    result_mode = 2;
+    result_delay_min = 3;
+    result_delay_max = 40;
+    cm_delay_max = 8;
+    dr_delay_max = 8;
+    start_stores(5);
+    load_feed = 4;
+    snoop_feed = 3;
+    commit_feed = 1;
+    length = 4000;
+    for (int t = 0; t < length; t += 500) begin
+      wait_cycles(450);
+      cm_hold = chance(50);
+      dr_hold = chance(50);
+      wait_cycles(50);
+      cm_hold = 0;
+      dr_hold = 0;
+      $display("random: %0d cycles, %0d aborts, %0d commits", cycle_count, aborts_seen, model.commits_ok);
+    end
+    stop_traffic();
+    wait_stores_done();
+    result_mode = 0;
+    commit_and_drain();
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
+  initial begin
+    wait_cycles(1);
+    $display("run %s seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      "abort": test_abort();
+      "recall": test_recall();
+      "pipeline": test_pipeline();
+      "ring": test_ring();
+      "random": test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
