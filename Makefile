@@ -1,6 +1,7 @@
 # Build of the write-set block
 
 include tools/tools.mk
+include tests/test.mk
 
 .DEFAULT_GOAL := place
 
