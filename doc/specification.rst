@@ -43,8 +43,8 @@ The macro area is 16 x 1,556.1 + 8 x 87.8 + 8 x 234.1 = 24,897.6 + 702.2 +
 1,872.6 = 27,472 um2. The line macros have no write mask, so a partial store
 into a line that is already held reads the line, merges the new bytes and
 writes the whole line back. The byte-valid macro has a write mask and both its
-ports on ``clk``. The two spare bits of the tag macro are written as zero and
-never read, because the state of a line must be cleared in one cycle and
+ports on ``clk``. The two state bits of the tag macro are written with a one and
+the owning slot and never read, because the state of a line must be cleared in one cycle and
 therefore lives in flip-flops.
 
 Each of the 512 lines has a valid flip-flop and an owner flip-flop that names
@@ -81,10 +81,13 @@ in every hash bank.
 Size setting and false aborts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SIG_BITS`` is 512 as planned, and the specification accepts 128, 256 and
+``SIG_BITS`` was planned at 512, and the specification accepts 128, 256 and
 512. It is set once, after the first synthesis, to the accepted value whose
-cell count comes nearest to 86,000. For the chosen value and its cell count,
-see runs/. Throughput does not depend on it. The commit request shrinks with
+cell count comes nearest to 86,000. The first synthesis of the full RTL gave
+146,667 cells at 512, 112,555 at 256 and 99,964 at 128 (see the run record
+First synthesis of the full RTL), so ``SIG_BITS`` is 128. The value at 512 is
+also beyond the about 110,000 cells that one sign-off run fits on this
+machine. Throughput does not depend on it. The commit request shrinks with
 it, and so does the abort's flash clear (2,560 flip-flops at 128).
 
 A smaller value raises only the false-abort rate. After *n* distinct lines are
@@ -654,4 +657,32 @@ where it applies:
 * Allocation for a bank and set follows store order (Allocation, copy on
   write and overflow).
 
-The decisions of the protocol models follow in the document Protocol models.
+The protocol and pipeline models (see Protocol models) added these rules:
+
+* A commit result decides only a sending or pending chunk. A result for the
+  tag of a waiting chunk belongs to an earlier request and is dropped.
+* An abort by the chunk's own commit failure, or by a reset, sends no recall.
+* Every new running chunk takes the next chunk count, after a commit and after
+  an abort, so a restarted chunk has a new tag.
+* Acknowledgements and recalls wait for the packet in progress and go ahead
+  of a waiting request, so a recall always follows its request on the link.
+* A lookup compares with every store taken before it, by age, including one
+  held in E3, and a way whose allocation is still ahead of the lookup answers
+  only through those stores.
+* An abort drops the aborted chunks' write-buffer entries.
+* Bytes copied from the older chunk stay in the running chunk after the older
+  one drains, and the running chunk drains them again. This is correct only
+  if the directories grant no conflicting commit of such a line before this
+  block has drained it, which the system must guarantee.
+
+The RTL settled these points that the interface leaves to the design:
+
+* The reset abort is reported in the second cycle after the synchronized
+  reset ends, and ``st_ready`` and ``sn_ready`` rise one cycle later.
+* A load whose chunk is aborted while it is in flight returns no hit.
+* An overflow abort waits one cycle when the snoop unit aborts or
+  acknowledges in the same cycle.
+* The tag macro's two state bits hold a one and the owning slot. They are
+  written but never read.
+* The drain skips a set that a store not yet past its lookup will write, so
+  a copy on write still finds the older line.
