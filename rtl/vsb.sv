@@ -91,6 +91,7 @@ module vsb
   logic                  reg_rsp_error;
   logic [SEED_BITS-1:0]  active_seeds;
   logic [5:0]            core_number;
+  logic                  core_number_write;
 
   vsb_ring_node u_ring (
     .ring_clk       (ring_clk),
@@ -155,7 +156,8 @@ module vsb
     .ev_stale_request (ev_stale_request),
     .ev_recall        (ev_recall),
     .active_seeds     (active_seeds),
-    .core_number      (core_number)
+    .core_number      (core_number),
+    .core_number_write (core_number_write)
   );
 
   // Hash units of the three ports
@@ -361,17 +363,20 @@ module vsb
   // Bank interface signals
   logic [BANKS-1:0]            ld_e1_here;
   logic [5:0]                  ld_e1_set;
+  logic [SETS-1:0]             ld_e1_set_hot;
   logic [TAG_BITS-1:0]         ld_e1_tag;
   logic                        ld_e1_slot;
-  logic [BANKS-1:0][511:0]     bank_ret_data;
-  logic [BANKS-1:0][63:0]      bank_ret_valid;
-  logic [511:0]                ret_data;
-  logic [63:0]                 ret_valid;
+  logic [BANKS:0][WAYS-1:0][511:0] ret_data;
+  logic [BANKS:0][63:0]        ret_valid;
 
   logic [BANKS-1:0]            sa_here;
   logic [5:0]                  sa_set;
+  logic [SETS-1:0]             sa_set_hot;
   logic [TAG_BITS-1:0]         sa_tag;
   logic [BANKS-1:0]            sa_tag_read;
+  logic [BANKS-1:0]            sa_want_tags;
+  logic [BANKS-1:0]            sa_pending;
+  logic                        sa_pending_way;
   logic [BANKS-1:0]            sa_alloc;
   logic                        sa_alloc_way;
   logic                        sa_slot;
@@ -381,6 +386,7 @@ module vsb
 
   logic [BANKS-1:0]            sb_here;
   logic [5:0]                  sb_set;
+  logic [SETS-1:0]             sb_set_hot;
   logic [BANKS-1:0]            sb_pending;
   logic                        sb_way;
   logic [TAG_BITS-1:0]         sb_tag;
@@ -388,6 +394,7 @@ module vsb
   logic                        sb_alloc_way;
   logic                        sb_slot;
   logic [BANKS-1:0]            sb_line_read;
+  logic [BANKS-1:0]            sb_line_want;
   logic [BANKS-1:0]            sb_bv_read;
   logic                        sb_src_way;
   logic [BANKS-1:0][1:0]       sb_way_valid;
@@ -410,6 +417,7 @@ module vsb
   logic [5:0]                  sn_set;
   logic [TAG_BITS-1:0]         sn_line_tag;
   logic [BANKS-1:0]            sn_tag_read;
+  logic [BANKS-1:0]            sn_tag_want;
   logic [BANKS-1:0]            sn_tag_grant;
 
   logic [BANKS-1:0][1:0]       reader_match;
@@ -421,33 +429,24 @@ module vsb
   logic [BANKS-1:0][SETS-1:0]  drain_hold;
   logic [BANKS-1:0]            drain_issue;
   logic [BANKS-1:0]            drain_ready;
-  logic [BANKS-1:0][511:0]     bank_drain_line;
-  logic [BANKS-1:0][63:0]      bank_drain_bv;
-  logic [BANKS-1:0][TAG_BITS-1:0] bank_drain_tag;
-  logic [BANKS-1:0][5:0]       bank_drain_set;
+  logic [BANKS:0][511:0]       drain_line;
+  logic [BANKS:0][63:0]        drain_bv;
+  logic [BANKS:0][TAG_BITS-1:0] drain_tag;
+  logic [BANKS:0][5:0]         drain_set;
   logic [BANKS-1:0][1:0]       bank_has_lines;
-  logic [511:0]                drain_line;
-  logic [63:0]                 drain_bv;
-  logic [TAG_BITS-1:0]         drain_tag;
-  logic [5:0]                  drain_set;
   logic [1:0]                  has_lines;
 
-  // Return and drain buses: each bank drives zeros unless it answers
+  // Chain the return buses from bank 3 west and the drain bus from bank 0 east
+  assign ret_data[BANKS] = '0;
+  assign ret_valid[BANKS] = '0;
+  assign drain_line[0] = '0;
+  assign drain_bv[0] = '0;
+  assign drain_tag[0] = '0;
+  assign drain_set[0] = '0;
+
   always_comb begin
-    ret_data = '0;
-    ret_valid = '0;
-    drain_line = '0;
-    drain_bv = '0;
-    drain_tag = '0;
-    drain_set = '0;
     has_lines = '0;
     for (int b = 0; b < BANKS; b++) begin
-      ret_data |= bank_ret_data[b];
-      ret_valid |= bank_ret_valid[b];
-      drain_line |= bank_drain_line[b];
-      drain_bv |= bank_drain_bv[b];
-      drain_tag |= bank_drain_tag[b];
-      drain_set |= bank_drain_set[b];
       has_lines |= bank_has_lines[b];
     end
   end
@@ -459,23 +458,31 @@ module vsb
     .clear        (clear),
     .ld_e1_valid  (ld_e1_here[0]),
     .ld_e1_set    (ld_e1_set),
+    .ld_e1_set_hot (ld_e1_set_hot),
     .ld_e1_tag    (ld_e1_tag),
     .ld_e1_slot   (ld_e1_slot),
     .ld_sig_hit   (ld_sig_hit),
-    .ret_data     (bank_ret_data[0]),
-    .ret_valid    (bank_ret_valid[0]),
+    .ret_data_in  (ret_data[1]),
+    .ret_data_out (ret_data[0]),
+    .ret_valid_in (ret_valid[1]),
+    .ret_valid_out (ret_valid[0]),
     .sa_here      (sa_here[0]),
     .sa_set       (sa_set),
+    .sa_set_hot   (sa_set_hot),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[0]),
+    .sa_want_tags (sa_want_tags[0]),
     .sa_alloc     (sa_alloc[0]),
     .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[0]),
     .sa_way_owner (sa_way_owner[0]),
     .tag_grant    (tag_grant[0]),
+    .sa_pending   (sa_pending[0]),
+    .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[0]),
     .sb_set       (sb_set),
+    .sb_set_hot   (sb_set_hot),
     .sb_pending   (sb_pending[0]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -483,6 +490,7 @@ module vsb
     .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[0]),
+    .sb_line_want (sb_line_want[0]),
     .sb_bv_read   (sb_bv_read[0]),
     .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[0]),
@@ -503,6 +511,7 @@ module vsb
     .sn_set       (sn_set),
     .sn_tag       (sn_line_tag),
     .sn_tag_read  (sn_tag_read[0]),
+    .sn_tag_want  (sn_tag_want[0]),
     .sn_tag_grant (sn_tag_grant[0]),
     .reader_match (reader_match[0]),
     .reader_valid (reader_valid[0]),
@@ -512,10 +521,14 @@ module vsb
     .drain_hold   (drain_hold[0]),
     .drain_issue  (drain_issue[0]),
     .drain_ready  (drain_ready[0]),
-    .drain_line   (bank_drain_line[0]),
-    .drain_bv     (bank_drain_bv[0]),
-    .drain_tag    (bank_drain_tag[0]),
-    .drain_set    (bank_drain_set[0]),
+    .drain_line_in (drain_line[0]),
+    .drain_bv_in  (drain_bv[0]),
+    .drain_tag_in (drain_tag[0]),
+    .drain_set_in (drain_set[0]),
+    .drain_line_out (drain_line[1]),
+    .drain_bv_out (drain_bv[1]),
+    .drain_tag_out (drain_tag[1]),
+    .drain_set_out (drain_set[1]),
     .has_lines    (bank_has_lines[0])
   );
 
@@ -526,23 +539,31 @@ module vsb
     .clear        (clear),
     .ld_e1_valid  (ld_e1_here[1]),
     .ld_e1_set    (ld_e1_set),
+    .ld_e1_set_hot (ld_e1_set_hot),
     .ld_e1_tag    (ld_e1_tag),
     .ld_e1_slot   (ld_e1_slot),
     .ld_sig_hit   (ld_sig_hit),
-    .ret_data     (bank_ret_data[1]),
-    .ret_valid    (bank_ret_valid[1]),
+    .ret_data_in  (ret_data[2]),
+    .ret_data_out (ret_data[1]),
+    .ret_valid_in (ret_valid[2]),
+    .ret_valid_out (ret_valid[1]),
     .sa_here      (sa_here[1]),
     .sa_set       (sa_set),
+    .sa_set_hot   (sa_set_hot),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[1]),
+    .sa_want_tags (sa_want_tags[1]),
     .sa_alloc     (sa_alloc[1]),
     .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[1]),
     .sa_way_owner (sa_way_owner[1]),
     .tag_grant    (tag_grant[1]),
+    .sa_pending   (sa_pending[1]),
+    .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[1]),
     .sb_set       (sb_set),
+    .sb_set_hot   (sb_set_hot),
     .sb_pending   (sb_pending[1]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -550,6 +571,7 @@ module vsb
     .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[1]),
+    .sb_line_want (sb_line_want[1]),
     .sb_bv_read   (sb_bv_read[1]),
     .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[1]),
@@ -570,6 +592,7 @@ module vsb
     .sn_set       (sn_set),
     .sn_tag       (sn_line_tag),
     .sn_tag_read  (sn_tag_read[1]),
+    .sn_tag_want  (sn_tag_want[1]),
     .sn_tag_grant (sn_tag_grant[1]),
     .reader_match (reader_match[1]),
     .reader_valid (reader_valid[1]),
@@ -579,10 +602,14 @@ module vsb
     .drain_hold   (drain_hold[1]),
     .drain_issue  (drain_issue[1]),
     .drain_ready  (drain_ready[1]),
-    .drain_line   (bank_drain_line[1]),
-    .drain_bv     (bank_drain_bv[1]),
-    .drain_tag    (bank_drain_tag[1]),
-    .drain_set    (bank_drain_set[1]),
+    .drain_line_in (drain_line[1]),
+    .drain_bv_in  (drain_bv[1]),
+    .drain_tag_in (drain_tag[1]),
+    .drain_set_in (drain_set[1]),
+    .drain_line_out (drain_line[2]),
+    .drain_bv_out (drain_bv[2]),
+    .drain_tag_out (drain_tag[2]),
+    .drain_set_out (drain_set[2]),
     .has_lines    (bank_has_lines[1])
   );
 
@@ -593,23 +620,31 @@ module vsb
     .clear        (clear),
     .ld_e1_valid  (ld_e1_here[2]),
     .ld_e1_set    (ld_e1_set),
+    .ld_e1_set_hot (ld_e1_set_hot),
     .ld_e1_tag    (ld_e1_tag),
     .ld_e1_slot   (ld_e1_slot),
     .ld_sig_hit   (ld_sig_hit),
-    .ret_data     (bank_ret_data[2]),
-    .ret_valid    (bank_ret_valid[2]),
+    .ret_data_in  (ret_data[3]),
+    .ret_data_out (ret_data[2]),
+    .ret_valid_in (ret_valid[3]),
+    .ret_valid_out (ret_valid[2]),
     .sa_here      (sa_here[2]),
     .sa_set       (sa_set),
+    .sa_set_hot   (sa_set_hot),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[2]),
+    .sa_want_tags (sa_want_tags[2]),
     .sa_alloc     (sa_alloc[2]),
     .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[2]),
     .sa_way_owner (sa_way_owner[2]),
     .tag_grant    (tag_grant[2]),
+    .sa_pending   (sa_pending[2]),
+    .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[2]),
     .sb_set       (sb_set),
+    .sb_set_hot   (sb_set_hot),
     .sb_pending   (sb_pending[2]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -617,6 +652,7 @@ module vsb
     .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[2]),
+    .sb_line_want (sb_line_want[2]),
     .sb_bv_read   (sb_bv_read[2]),
     .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[2]),
@@ -637,6 +673,7 @@ module vsb
     .sn_set       (sn_set),
     .sn_tag       (sn_line_tag),
     .sn_tag_read  (sn_tag_read[2]),
+    .sn_tag_want  (sn_tag_want[2]),
     .sn_tag_grant (sn_tag_grant[2]),
     .reader_match (reader_match[2]),
     .reader_valid (reader_valid[2]),
@@ -646,10 +683,14 @@ module vsb
     .drain_hold   (drain_hold[2]),
     .drain_issue  (drain_issue[2]),
     .drain_ready  (drain_ready[2]),
-    .drain_line   (bank_drain_line[2]),
-    .drain_bv     (bank_drain_bv[2]),
-    .drain_tag    (bank_drain_tag[2]),
-    .drain_set    (bank_drain_set[2]),
+    .drain_line_in (drain_line[2]),
+    .drain_bv_in  (drain_bv[2]),
+    .drain_tag_in (drain_tag[2]),
+    .drain_set_in (drain_set[2]),
+    .drain_line_out (drain_line[3]),
+    .drain_bv_out (drain_bv[3]),
+    .drain_tag_out (drain_tag[3]),
+    .drain_set_out (drain_set[3]),
     .has_lines    (bank_has_lines[2])
   );
 
@@ -660,23 +701,31 @@ module vsb
     .clear        (clear),
     .ld_e1_valid  (ld_e1_here[3]),
     .ld_e1_set    (ld_e1_set),
+    .ld_e1_set_hot (ld_e1_set_hot),
     .ld_e1_tag    (ld_e1_tag),
     .ld_e1_slot   (ld_e1_slot),
     .ld_sig_hit   (ld_sig_hit),
-    .ret_data     (bank_ret_data[3]),
-    .ret_valid    (bank_ret_valid[3]),
+    .ret_data_in  (ret_data[4]),
+    .ret_data_out (ret_data[3]),
+    .ret_valid_in (ret_valid[4]),
+    .ret_valid_out (ret_valid[3]),
     .sa_here      (sa_here[3]),
     .sa_set       (sa_set),
+    .sa_set_hot   (sa_set_hot),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[3]),
+    .sa_want_tags (sa_want_tags[3]),
     .sa_alloc     (sa_alloc[3]),
     .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[3]),
     .sa_way_owner (sa_way_owner[3]),
     .tag_grant    (tag_grant[3]),
+    .sa_pending   (sa_pending[3]),
+    .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[3]),
     .sb_set       (sb_set),
+    .sb_set_hot   (sb_set_hot),
     .sb_pending   (sb_pending[3]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -684,6 +733,7 @@ module vsb
     .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[3]),
+    .sb_line_want (sb_line_want[3]),
     .sb_bv_read   (sb_bv_read[3]),
     .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[3]),
@@ -704,6 +754,7 @@ module vsb
     .sn_set       (sn_set),
     .sn_tag       (sn_line_tag),
     .sn_tag_read  (sn_tag_read[3]),
+    .sn_tag_want  (sn_tag_want[3]),
     .sn_tag_grant (sn_tag_grant[3]),
     .reader_match (reader_match[3]),
     .reader_valid (reader_valid[3]),
@@ -713,10 +764,14 @@ module vsb
     .drain_hold   (drain_hold[3]),
     .drain_issue  (drain_issue[3]),
     .drain_ready  (drain_ready[3]),
-    .drain_line   (bank_drain_line[3]),
-    .drain_bv     (bank_drain_bv[3]),
-    .drain_tag    (bank_drain_tag[3]),
-    .drain_set    (bank_drain_set[3]),
+    .drain_line_in (drain_line[3]),
+    .drain_bv_in  (drain_bv[3]),
+    .drain_tag_in (drain_tag[3]),
+    .drain_set_in (drain_set[3]),
+    .drain_line_out (drain_line[4]),
+    .drain_bv_out (drain_bv[4]),
+    .drain_tag_out (drain_tag[4]),
+    .drain_set_out (drain_set[4]),
     .has_lines    (bank_has_lines[3])
   );
 
@@ -771,16 +826,21 @@ module vsb
     .sig_hit        (st_sig_hit),
     .sa_here        (sa_here),
     .sa_set         (sa_set),
+    .sa_set_hot     (sa_set_hot),
     .sa_tag         (sa_tag),
     .sa_tag_read    (sa_tag_read),
+    .sa_want_tags   (sa_want_tags),
     .sa_alloc       (sa_alloc),
     .sa_alloc_way   (sa_alloc_way),
     .sa_slot        (sa_slot),
     .sa_way_valid   (sa_way_valid),
     .sa_way_owner   (sa_way_owner),
     .tag_grant      (tag_grant),
+    .sa_pending     (sa_pending),
+    .sa_pending_way (sa_pending_way),
     .sb_here        (sb_here),
     .sb_set         (sb_set),
+    .sb_set_hot     (sb_set_hot),
     .sb_pending     (sb_pending),
     .sb_way         (sb_way),
     .sb_tag         (sb_tag),
@@ -788,6 +848,7 @@ module vsb
     .sb_alloc_way   (sb_alloc_way),
     .sb_slot        (sb_slot),
     .sb_line_read   (sb_line_read),
+    .sb_line_want   (sb_line_want),
     .sb_bv_read     (sb_bv_read),
     .sb_src_way     (sb_src_way),
     .sb_way_valid   (sb_way_valid),
@@ -843,6 +904,7 @@ module vsb
     .group_bit     (ld_group_bit),
     .e1_here       (ld_e1_here),
     .e1_set        (ld_e1_set),
+    .e1_set_hot    (ld_e1_set_hot),
     .e1_tag        (ld_e1_tag),
     .e1_slot       (ld_e1_slot),
     .hash_line     (ld_hash_line),
@@ -854,8 +916,8 @@ module vsb
     .e3_line       (ld_e3_line),
     .ov_data       (ov_data),
     .ov_mask       (ov_mask),
-    .ret_data      (ret_data),
-    .ret_valid     (ret_valid)
+    .ret_data      (ret_data[0]),
+    .ret_valid     (ret_valid[0])
   );
 
   // Snoop and abort unit
@@ -903,6 +965,7 @@ module vsb
     .sn_set          (sn_set),
     .sn_line_tag     (sn_line_tag),
     .sn_tag_read     (sn_tag_read),
+    .sn_tag_want     (sn_tag_want),
     .tag_grant       (sn_tag_grant),
     .reader_match    (reader_match),
     .reader_valid    (reader_valid),
@@ -941,6 +1004,7 @@ module vsb
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .core_number      (core_number),
+    .core_number_write (core_number_write),
     .abort_clear      (abort_clear),
     .block            (block),
     .slot_state       (slot_state),
@@ -986,10 +1050,10 @@ module vsb
     .drain_enable     (drain_enable),
     .drain_ready      (drain_ready),
     .drain_issue      (drain_issue),
-    .drain_line       (drain_line),
-    .drain_bv         (drain_bv),
-    .drain_tag        (drain_tag),
-    .drain_set        (drain_set),
+    .drain_line       (drain_line[BANKS]),
+    .drain_bv         (drain_bv[BANKS]),
+    .drain_tag        (drain_tag[BANKS]),
+    .drain_set        (drain_set[BANKS]),
     .has_lines        (has_lines),
     .dr_valid         (dr_valid),
     .dr_addr          (dr_addr),

@@ -10,27 +10,35 @@ module vsb_bank
   // Load lookup
   input  logic                 ld_e1_valid,
   input  logic [5:0]           ld_e1_set,
+  input  logic [SETS-1:0]      ld_e1_set_hot,
   input  logic [TAG_BITS-1:0]  ld_e1_tag,
   input  logic                 ld_e1_slot,
   input  logic                 ld_sig_hit,
-  output logic [511:0]         ret_data,
-  output logic [63:0]          ret_valid,
+  input  logic [WAYS-1:0][511:0] ret_data_in,
+  output logic [WAYS-1:0][511:0] ret_data_out,
+  input  logic [63:0]          ret_valid_in,
+  output logic [63:0]          ret_valid_out,
 
   // Store at the signature station
   input  logic                 sa_here,
   input  logic [5:0]           sa_set,
+  input  logic [SETS-1:0]      sa_set_hot,
   input  logic [TAG_BITS-1:0]  sa_tag,
   input  logic                 sa_tag_read,
+  input  logic                 sa_want_tags,
   input  logic                 sa_alloc,
   input  logic                 sa_alloc_way,
   input  logic                 sa_slot,
   output logic [1:0]           sa_way_valid,
   output logic [1:0]           sa_way_owner,
   output logic                 tag_grant,
+  input  logic                 sa_pending,
+  input  logic                 sa_pending_way,
 
   // Store at the tag compare station
   input  logic                 sb_here,
   input  logic [5:0]           sb_set,
+  input  logic [SETS-1:0]      sb_set_hot,
   input  logic                 sb_pending,
   input  logic                 sb_way,
   input  logic [TAG_BITS-1:0]  sb_tag,
@@ -38,6 +46,7 @@ module vsb_bank
   input  logic                 sb_alloc_way,
   input  logic                 sb_slot,
   input  logic                 sb_line_read,
+  input  logic                 sb_line_want,
   input  logic                 sb_bv_read,
   input  logic                 sb_src_way,
   output logic [1:0]           sb_way_valid,
@@ -62,6 +71,7 @@ module vsb_bank
   input  logic [5:0]           sn_set,
   input  logic [TAG_BITS-1:0]  sn_tag,
   input  logic                 sn_tag_read,
+  input  logic                 sn_tag_want,
   output logic                 sn_tag_grant,
 
   // Tag view of the last reader
@@ -75,10 +85,14 @@ module vsb_bank
   input  logic [SETS-1:0]      drain_hold,
   input  logic                 drain_issue,
   output logic                 drain_ready,
-  output logic [511:0]         drain_line,
-  output logic [63:0]          drain_bv,
-  output logic [TAG_BITS-1:0]  drain_tag,
-  output logic [5:0]           drain_set,
+  input  logic [511:0]         drain_line_in,
+  input  logic [63:0]          drain_bv_in,
+  input  logic [TAG_BITS-1:0]  drain_tag_in,
+  input  logic [5:0]           drain_set_in,
+  output logic [511:0]         drain_line_out,
+  output logic [63:0]          drain_bv_out,
+  output logic [TAG_BITS-1:0]  drain_tag_out,
+  output logic [5:0]           drain_set_out,
   output logic [1:0]           has_lines
 );
 
@@ -122,6 +136,7 @@ module vsb_bank
   // Load copies at the bank
   logic                 ld2_valid;
   logic [5:0]           ld2_set;
+  logic [SETS-1:0]      ld2_set_hot;
   logic                 ld2_slot;
   logic [TAG_BITS-1:0]  ld2_tag;
   logic                 ld3_hit;
@@ -132,6 +147,7 @@ module vsb_bank
 
   // Last tag reader
   logic [5:0]           reader_set;
+  logic [SETS-1:0]      reader_set_hot;
   logic [TAG_BITS-1:0]  reader_tag;
 
   // Drain candidate
@@ -145,14 +161,14 @@ module vsb_bank
   logic [5:0]           drain_out_set;
 
 
-  // Read valid and owner flops at each station's set
+  // Read valid and owner flops at each station's set through registered one-hot selects
   for (genvar w = 0; w < WAYS; w++) begin : g_view
-    assign sa_way_valid[w] = line_valid[w][sa_set];
-    assign sa_way_owner[w] = line_owner[w][sa_set];
-    assign sb_way_valid[w] = line_valid[w][sb_set];
-    assign sb_way_owner[w] = line_owner[w][sb_set];
-    assign reader_valid[w] = line_valid[w][reader_set];
-    assign reader_owner[w] = line_owner[w][reader_set];
+    assign sa_way_valid[w] = |(line_valid[w] & sa_set_hot);
+    assign sa_way_owner[w] = |(line_owner[w] & sa_set_hot);
+    assign sb_way_valid[w] = |(line_valid[w] & sb_set_hot);
+    assign sb_way_owner[w] = |(line_owner[w] & sb_set_hot);
+    assign reader_valid[w] = |(line_valid[w] & reader_set_hot);
+    assign reader_owner[w] = |(line_owner[w] & reader_set_hot);
   end
 
   // Ports a load may use at this edge: tags and byte-valid words of its valid
@@ -160,10 +176,10 @@ module vsb_bank
   logic [1:0] ld1_read;
   logic [1:0] ld2_read;
 
-  assign ld1_read[0] = ld_e1_valid && line_valid[0][ld_e1_set];
-  assign ld1_read[1] = ld_e1_valid && line_valid[1][ld_e1_set];
-  assign ld2_read[0] = ld2_valid && line_valid[0][ld2_set];
-  assign ld2_read[1] = ld2_valid && line_valid[1][ld2_set];
+  assign ld1_read[0] = ld_e1_valid && (|(line_valid[0] & ld_e1_set_hot));
+  assign ld1_read[1] = ld_e1_valid && (|(line_valid[1] & ld_e1_set_hot));
+  assign ld2_read[0] = ld2_valid && (|(line_valid[0] & ld2_set_hot));
+  assign ld2_read[1] = ld2_valid && (|(line_valid[1] & ld2_set_hot));
 
   // Retire one buffered write on ports that no load can take. An entry of the
   // set whose byte-valid word a load reads at this edge waits, so that the load
@@ -177,16 +193,17 @@ module vsb_bank
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      retire_able[e] = wb_valid[e] && !ld2_read[wb_way[e]] && !(wb_tag_pend[e] && ld1_read[wb_way[e]]) && !(ld_e1_valid && wb_set[e] == ld_e1_set);
+      retire_able[e] = wb_valid[e] && !ld2_read[wb_way[e]] && !(wb_tag_pend[e] && (ld1_read[wb_way[e]] || sa_want_tags)) && !(ld_e1_valid && wb_set[e] == ld_e1_set);
     end
   end
 
   // Retire beside the drain when they use different ways
   logic [ENTRIES-1:0] retire_pick;
+  logic               drain_claim;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      retire_pick[e] = retire_able[e] && !(drain_issue && wb_way[e] == cand_way);
+      retire_pick[e] = retire_able[e] && !(drain_claim && wb_way[e] == cand_way);
     end
   end
 
@@ -248,7 +265,11 @@ module vsb_bank
 
   // Take turns between the buffer and the drain, and put both ahead of stores and
   // snoops. A store may be waiting for the drain, so it must never hold the drain back.
+  // The bank's own claim blocks its ports even when another bank's line is picked,
+  // which keeps the picked issue off the store path. The claim skips the cycle after
+  // one in which it held back a store or snoop, so that neither starves.
   logic drain_turn;
+  logic drain_yield;
 
   logic [1:0] retire_wants;
 
@@ -261,19 +282,24 @@ module vsb_bank
     end
   end
 
-  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!retire_wants[0] || drain_turn);
-  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!retire_wants[1] || drain_turn);
+  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!retire_wants[0] || drain_turn) && !drain_yield;
+  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!retire_wants[1] || drain_turn) && !drain_yield;
   assign cand_way = !cand_ready[0];
   assign cand_set = cand_way_set[cand_way];
-  assign drain_ready = |cand_ready;
+  assign drain_claim = |cand_ready;
+  assign drain_ready = drain_claim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_turn <= 1'b0;
-    end else if (drain_issue) begin
-      drain_turn <= 1'b0;
-    end else if (retire_valid && (|cand_found)) begin
-      drain_turn <= 1'b1;
+      drain_yield <= 1'b0;
+    end else begin
+      if (drain_issue) begin
+        drain_turn <= 1'b0;
+      end else if (retire_valid && (|cand_found)) begin
+        drain_turn <= 1'b1;
+      end
+      drain_yield <= drain_claim && ((sa_want_tags && !sa_tag_read) || (sn_tag_want && !sn_tag_read) || sb_line_want);
     end
   end
 
@@ -284,19 +310,21 @@ module vsb_bank
 
   assign ld1_same_sa = ld_e1_valid && ld_e1_set == sa_set;
   assign ld1_same_sn = ld_e1_valid && ld_e1_set == sn_set;
-  assign tag_grant = (!(|ld1_read) && !retire_tag && !drain_issue) || ld1_same_sa;
-  assign sn_tag_grant = ((!(|ld1_read) && !retire_tag && !drain_issue) || ld1_same_sn) && !sa_here;
-  assign bv_grant = !(|ld1_read) && !drain_issue;
-  assign line_grant[0] = !ld2_read[0] && !retire_line[0] && !drain_issue;
-  assign line_grant[1] = !ld2_read[1] && !retire_line[1] && !drain_issue;
+  assign tag_grant = (!(|ld1_read) && !retire_tag && !drain_claim) || ld1_same_sa;
+  assign sn_tag_grant = ((!(|ld1_read) && !retire_tag && !drain_claim) || ld1_same_sn) && !sa_here;
+  assign bv_grant = !(|ld1_read) && !drain_claim;
+  assign line_grant[0] = !ld2_read[0] && !retire_line[0] && !drain_claim;
+  assign line_grant[1] = !ld2_read[1] && !retire_line[1] && !drain_claim;
 
   // Record the store or snoop that reads the tags at this edge
   always_ff @(posedge clk) begin
     if (sa_tag_read) begin
       reader_set <= sa_set;
+      reader_set_hot <= sa_set_hot;
       reader_tag <= sa_tag;
     end else if (sn_tag_read) begin
       reader_set <= sn_set;
+      reader_set_hot <= SETS'(1) << sn_set;
       reader_tag <= sn_tag;
     end
   end
@@ -333,6 +361,10 @@ module vsb_bank
           pend_hit = 1'b1;
           pend_tag = sb_tag;
         end
+        if (sa_pending && sa_set == view_set[v] && sa_pending_way == 1'(w)) begin
+          pend_hit = 1'b1;
+          pend_tag = sa_tag;
+        end
         view_match[v][w] = (pend_hit ? pend_tag : tag_rdata[w][TAG_BITS-1:0]) == view_want[v];
       end
     end
@@ -347,8 +379,8 @@ module vsb_bank
   logic [1:0] load_line_read;
   logic [1:0] ld2_owner;
 
-  assign ld2_owner[0] = line_owner[0][ld2_set];
-  assign ld2_owner[1] = line_owner[1][ld2_set];
+  assign ld2_owner[0] = |(line_owner[0] & ld2_set_hot);
+  assign ld2_owner[1] = |(line_owner[1] & ld2_set_hot);
   assign ld_match[0] = ld2_read[0] && view_match[0][0];
   assign ld_match[1] = ld2_read[1] && view_match[0][1];
   assign ld_hit = ld_match[0] || ld_match[1];
@@ -471,7 +503,7 @@ module vsb_bank
   // Ignore the macro's byte-valid word of a way allocated at the signature station
   logic ld_fresh;
 
-  assign ld_fresh = sb_pending && sb_set == ld2_set && sb_way == ld_way;
+  assign ld_fresh = (sb_pending && sb_set == ld2_set && sb_way == ld_way) || (sa_pending && sa_set == ld2_set && sa_pending_way == ld_way);
 
   // Load stations at the bank
   always_ff @(posedge clk) begin
@@ -486,6 +518,7 @@ module vsb_bank
 
   always_ff @(posedge clk) begin
     ld2_set <= ld_e1_set;
+    ld2_set_hot <= ld_e1_set_hot;
     ld2_tag <= ld_e1_tag;
     ld2_slot <= ld_e1_slot;
     ld3_way <= ld_way;
@@ -494,14 +527,21 @@ module vsb_bank
     ld3_fwd_idx <= fwd_idx[ld_way];
   end
 
-  // Drive the return bus
-  logic [511:0] ret_line;
-  logic [63:0]  ret_bytes;
+  // Add this bank's answer to the return bus of the hit way, which runs west over
+  // that way's macro row and takes each bank's answer on its way past
+  logic [63:0] ret_bytes;
 
-  assign ret_line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[ld3_way];
   assign ret_bytes = ld3_fwd ? ((ld3_bv & ~wb_bv_mask[ld3_fwd_idx]) | (wb_bv_data[ld3_fwd_idx] & wb_bv_mask[ld3_fwd_idx])) : ld3_bv;
-  assign ret_data = ld3_hit ? ret_line : '0;
-  assign ret_valid = ld3_hit ? ret_bytes : '0;
+  assign ret_valid_out = ret_valid_in | (ld3_hit ? ret_bytes : '0);
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_return
+    logic         answer;
+    logic [511:0] line;
+
+    assign answer = ld3_hit && ld3_way == 1'(w);
+    assign line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[w];
+    assign ret_data_out[w] = ret_data_in[w] | (answer ? line : '0);
+  end
 
   // Tag macro ports
   always_comb begin
@@ -572,8 +612,8 @@ module vsb_bank
         logic set_sb;
         logic owner_next;
         logic drained;
-        set_sa = sa_alloc && sa_alloc_way == 1'(w) && sa_set == 6'(i);
-        set_sb = sb_alloc && sb_alloc_way == 1'(w) && sb_set == 6'(i);
+        set_sa = sa_alloc && sa_alloc_way == 1'(w) && sa_set_hot[i];
+        set_sb = sb_alloc && sb_alloc_way == 1'(w) && sb_set_hot[i];
         owner_next = set_sa ? sa_slot : (set_sb ? sb_slot : line_owner[w][i]);
         drained = drain_issue && cand_way == 1'(w) && cand_set == 6'(i);
         if (!rst_n) begin
@@ -617,14 +657,33 @@ module vsb_bank
         end
         cand_vector[w][i] = drain_enable && line_valid[w][i] && line_owner[w][i] == drain_slot && !pending && !drain_hold[i] && !(drain_issue && cand_way == 1'(w) && cand_set == 6'(i));
       end
-      cand_next_found[w] = 1'b0;
-      cand_next_set[w] = '0;
-      for (int i = SETS - 1; i >= 0; i--) begin
-        if (cand_vector[w][i]) begin
-          cand_next_found[w] = 1'b1;
-          cand_next_set[w] = 6'(i);
+    end
+  end
+
+  // Take the lowest candidate set in two steps of eight, to keep the search shallow
+  logic [1:0][7:0]      group_any;
+  logic [1:0][7:0][2:0] group_low;
+  logic [1:0][2:0]      group_pick;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int g = 0; g < 8; g++) begin
+        group_any[w][g] = |cand_vector[w][8*g +: 8];
+        group_low[w][g] = '0;
+        for (int i = 7; i >= 0; i--) begin
+          if (cand_vector[w][8*g+i]) begin
+            group_low[w][g] = 3'(i);
+          end
         end
       end
+      group_pick[w] = '0;
+      for (int g = 7; g >= 0; g--) begin
+        if (group_any[w][g]) begin
+          group_pick[w] = 3'(g);
+        end
+      end
+      cand_next_found[w] = |group_any[w];
+      cand_next_set[w] = {group_pick[w], group_low[w][group_pick[w]]};
     end
   end
 
@@ -646,10 +705,11 @@ module vsb_bank
     end
   end
 
-  // Drive the drain bus in the cycle after the read
-  assign drain_line = drain_out_valid ? line_rdata[drain_out_way] : '0;
-  assign drain_bv = drain_out_valid ? bv_rd_data[drain_out_way] : '0;
-  assign drain_tag = drain_out_valid ? tag_rdata[drain_out_way][TAG_BITS-1:0] : '0;
-  assign drain_set = drain_out_valid ? drain_out_set : '0;
+  // Add the drained line to the drain bus in the cycle after the read. The bus
+  // runs east from bank to bank to the drain port.
+  assign drain_line_out = drain_line_in | (drain_out_valid ? line_rdata[drain_out_way] : '0);
+  assign drain_bv_out = drain_bv_in | (drain_out_valid ? bv_rd_data[drain_out_way] : '0);
+  assign drain_tag_out = drain_tag_in | (drain_out_valid ? tag_rdata[drain_out_way][TAG_BITS-1:0] : '0);
+  assign drain_set_out = drain_set_in | (drain_out_valid ? drain_out_set : '0);
 
 endmodule

@@ -6,6 +6,7 @@ module vsb_commit_unit
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic [5:0]                            core_number,
+  input  logic                                  core_number_write,
   input  logic [1:0]                            abort_clear,
 
   // Chunk state
@@ -187,15 +188,16 @@ module vsb_commit_unit
     end
   end
 
-  // Chunk counts have no reset, so a result for a tag from before a reset is dropped
+  // Chunk counts have no reset, so a result for a tag from before a reset is dropped.
+  // A write of the core number clears the count, which gives the tags a known start.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (commit_take) begin
-        older_count <= chunk_count;
-        chunk_count <= chunk_count + 2'd1;
-      end else if (abort_valid) begin
-        chunk_count <= chunk_count + 2'd1;
-      end
+    if (rst_n && commit_take) begin
+      older_count <= chunk_count;
+    end
+    if (core_number_write) begin
+      chunk_count <= '0;
+    end else if (rst_n && (commit_take || abort_valid)) begin
+      chunk_count <= chunk_count + 2'd1;
     end
   end
 
@@ -418,7 +420,9 @@ module vsb_commit_unit
   end
 
   assign issue_any = |drain_issue;
-  assign drain_done = slot_state[older] == SLOT_DRAINING && !has_lines_q && !issue_q && !issue_any && !(send_busy && send_slot == older);
+  // A slot without lines in the cycle before and without an issue then can't issue now,
+  // so the free needs no term of this cycle's issue
+  assign drain_done = slot_state[older] == SLOT_DRAINING && !has_lines_q && !issue_q && !(send_busy && send_slot == older);
 
   always_comb begin
     free_clear = '0;

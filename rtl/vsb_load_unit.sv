@@ -27,6 +27,7 @@ module vsb_load_unit
   // Tag and byte-valid read at the banks
   output logic [BANKS-1:0]                          e1_here,
   output logic [5:0]                                e1_set,
+  output logic [SETS-1:0]                           e1_set_hot,
   output logic [TAG_BITS-1:0]                       e1_tag,
   output logic                                      e1_slot,
 
@@ -44,7 +45,7 @@ module vsb_load_unit
   input  logic [63:0]                               ov_mask,
 
   // Return bus from the banks
-  input  logic [511:0]                              ret_data,
+  input  logic [WAYS-1:0][511:0]                    ret_data,
   input  logic [63:0]                               ret_valid
 );
 
@@ -64,6 +65,7 @@ module vsb_load_unit
 
   always_ff @(posedge clk) begin
     e1_line <= ld_addr[ADDR_BITS-1:6];
+    e1_set_hot <= SETS'(1) << ld_addr[13:8];
     e1_mask <= ld_mask;
     e1_slot_q <= running_slot;
   end
@@ -128,7 +130,7 @@ module vsb_load_unit
 
   assign e3_valid = e3_valid_q;
 
-  // Return registers at the west edge
+  // Return registers at the west edge, where the buses of the two ways meet
   logic        e4_valid;
   logic        e4_slot;
   logic [63:0] e4_mask;
@@ -159,7 +161,7 @@ module vsb_load_unit
   always_ff @(posedge e4_clk) begin
     e4_slot <= e3_slot;
     e4_mask <= e3_mask;
-    e4_ret_data <= ret_data;
+    e4_ret_data <= ret_data[0] | ret_data[1];
     e4_ret_valid <= ret_valid;
     e4_ov_data <= ov_data;
     e4_ov_mask <= ov_mask;

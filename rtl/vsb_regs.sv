@@ -32,7 +32,8 @@ module vsb_regs
 
   // Settings
   output logic [SEED_BITS-1:0]  active_seeds,
-  output logic [5:0]            core_number
+  output logic [5:0]            core_number,
+  output logic                  core_number_write
 );
 
   localparam int SEED_WORDS = (SEED_BITS + 15) / 16;
@@ -123,8 +124,10 @@ module vsb_regs
   end
 
   // Core number
+  assign core_number_write = write_access && is_core;
+
   always_ff @(posedge clk) begin
-    if (write_access && is_core) begin
+    if (core_number_write) begin
       core_number <= reg_req_wdata[5:0];
     end
   end

@@ -37,6 +37,7 @@ module vsb_snoop_unit
   output logic [5:0]                                sn_set,
   output logic [TAG_BITS-1:0]                       sn_line_tag,
   output logic [BANKS-1:0]                          sn_tag_read,
+  output logic [BANKS-1:0]                          sn_tag_want,
   input  logic [BANKS-1:0]                          tag_grant,
   input  logic [BANKS-1:0][1:0]                     reader_match,
   input  logic [BANKS-1:0][1:0]                     reader_valid,
@@ -244,6 +245,7 @@ module vsb_snoop_unit
     for (int b = 0; b < BANKS; b++) begin
       sn_here[b] = s2_valid && s2_op == OP_LINE && s2_bank == 2'(b);
       sn_tag_read[b] = s2_need_tags && s2_grant && s2_bank == 2'(b);
+      sn_tag_want[b] = s2_need_tags && s2_bank == 2'(b);
     end
   end
 
@@ -433,6 +435,8 @@ module vsb_snoop_unit
   assign ack_push = s4_valid && s4_op == OP_SIG;
   assign ack_tag = s4_tag;
   assign ack_recall = abort_recall && abort_cause == ABORT_SIGNATURE;
-  assign recall_push = abort_recall && abort_cause != ABORT_SIGNATURE;
+
+  // Send no recall for the chunk's own commit failure, whose result is already in
+  assign recall_push = abort_recall && abort_cause != ABORT_SIGNATURE && abort_cause != ABORT_FAILURE;
 
 endmodule

@@ -41,18 +41,23 @@ module vsb_store_unit
   // Signature station at the banks
   output logic [BANKS-1:0]                          sa_here,
   output logic [5:0]                                sa_set,
+  output logic [SETS-1:0]                           sa_set_hot,
   output logic [TAG_BITS-1:0]                       sa_tag,
   output logic [BANKS-1:0]                          sa_tag_read,
+  output logic [BANKS-1:0]                          sa_want_tags,
   output logic [BANKS-1:0]                          sa_alloc,
   output logic                                      sa_alloc_way,
   output logic                                      sa_slot,
   input  logic [BANKS-1:0][1:0]                     sa_way_valid,
   input  logic [BANKS-1:0][1:0]                     sa_way_owner,
   input  logic [BANKS-1:0]                          tag_grant,
+  output logic [BANKS-1:0]                          sa_pending,
+  output logic                                      sa_pending_way,
 
   // Tag compare station at the banks
   output logic [BANKS-1:0]                          sb_here,
   output logic [5:0]                                sb_set,
+  output logic [SETS-1:0]                           sb_set_hot,
   output logic [BANKS-1:0]                          sb_pending,
   output logic                                      sb_way,
   output logic [TAG_BITS-1:0]                       sb_tag,
@@ -60,6 +65,7 @@ module vsb_store_unit
   output logic                                      sb_alloc_way,
   output logic                                      sb_slot,
   output logic [BANKS-1:0]                          sb_line_read,
+  output logic [BANKS-1:0]                          sb_line_want,
   output logic [BANKS-1:0]                          sb_bv_read,
   output logic                                      sb_src_way,
   input  logic [BANKS-1:0][1:0]                     sb_way_valid,
@@ -269,8 +275,18 @@ module vsb_store_unit
   assign group_slot = sa_own_slot;
   assign group_bit = sa_line[5:0];
 
-  // Signature station: a hit reads the tags, a miss allocates at once
+  // Signature station: a hit reads the tags, a miss allocates at once.
+  // The tag read and the allocation go ahead when the compare station was
+  // predicted free, which is registered, so that they never wait on the
+  // compare station's decision of the same cycle. A store that allocated but
+  // could not move on keeps its way and moves on later without a new search.
+  // A tag read that could not move on is repeated.
   logic       sa_hit;
+  logic       sb_free;
+  logic       sa_alloc_done;
+  logic       sa_alloc_way_q;
+  logic       sa_try_lookup;
+  logic       sa_try_alloc;
   logic [1:0] sa_ways;
   logic [1:0] sa_owners;
   logic       sa_has_free;
@@ -291,23 +307,46 @@ module vsb_store_unit
   assign sa_full_own = (&sa_ways) && sa_owners[0] == sa_own_slot && sa_owners[1] == sa_own_slot;
   assign sa_order_wait = sb_lookup_q && sb_bank == sa_bank && sb_set == sa_set;
   assign sa_killed = sa_valid && clear[sa_own_slot];
-  assign sa_overflow = sa_store && !sa_zero && !sa_hit && sa_full_own;
-  assign sa_go_lookup = sa_store && !sa_zero && sa_hit && tag_grant[sa_bank] && sb_take;
-  assign sa_go_alloc = sa_store && !sa_zero && !sa_hit && sa_has_free && !sa_order_wait && sb_take;
+  assign sa_overflow = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_full_own;
+  assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && tag_grant[sa_bank] && sb_free;
+  assign sa_try_alloc = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_has_free && !sa_order_wait && sb_free;
+  assign sa_go_lookup = sa_try_lookup && sb_take;
+  assign sa_go_alloc = (sa_try_alloc || (sa_store && sa_alloc_done)) && sb_take;
   assign sa_leave = sa_go_lookup || sa_go_alloc || sa_overflow || (sa_store && sa_zero) || (sa_valid && sa_commit && sb_take);
   assign sa_load = !sa_valid || sa_leave || sa_killed;
   assign sa_enter = sa_load && head_valid && !clear[q_slot[head]];
   assign sb_enter = (sa_go_lookup || sa_go_alloc || (sa_valid && sa_commit && sb_take)) && !sa_killed;
 
+  // A store holds back the buffer's tag writes in its first cycle here only, because a
+  // store that waits on a full buffer must let it drain
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       sa_here[b] = sa_store && !sa_zero && sa_bank == 2'(b);
-      sa_tag_read[b] = sa_go_lookup && sa_bank == 2'(b);
-      sa_alloc[b] = sa_go_alloc && sa_bank == 2'(b);
+      sa_tag_read[b] = sa_try_lookup && sa_bank == 2'(b);
+      sa_want_tags[b] = sa_store && !sa_zero && !sa_alloc_done && sa_first && sa_hit && sa_bank == 2'(b);
+      sa_alloc[b] = sa_try_alloc && sa_bank == 2'(b);
+      sa_pending[b] = sa_store && sa_alloc_done && sa_bank == 2'(b);
     end
   end
 
   assign sa_alloc_way = sa_way_pick;
+  assign sa_pending_way = sa_alloc_way_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_free <= 1'b1;
+      sa_alloc_done <= 1'b0;
+    end else begin
+      sb_free <= sb_take;
+      sa_alloc_done <= !sa_load && (sa_alloc_done || sa_try_alloc);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sa_try_alloc) begin
+      sa_alloc_way_q <= sa_way_pick;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,6 +381,7 @@ module vsb_store_unit
       sa_commit <= q_commit[head];
       sa_own_slot <= q_slot[head];
       sa_line <= q_line[head];
+      sa_set_hot <= SETS'(1) << q_line[head][7:2];
       sa_mask <= q_mask[head];
       sa_age <= (q_age[head] == 2'd3) ? 2'd3 : q_age[head] + 2'd1;
       sig_index <= hash_index;
@@ -433,6 +473,7 @@ module vsb_store_unit
       sb_pending[b] = sb_valid && sb_is_alloc && sb_bank == 2'(b);
       sb_alloc[b] = sb_go && sb_kind_next != KIND_OWN && !sb_is_alloc && sb_bank == 2'(b);
       sb_line_read[b] = sb_go && sb_read && sb_bank == 2'(b);
+      sb_line_want[b] = sb_valid && !sb_commit && sb_read && sb_bank == 2'(b);
       sb_bv_read[b] = sb_go && sb_read && sb_kind_next == KIND_COPY && sb_bank == 2'(b);
     end
   end
@@ -480,8 +521,9 @@ module vsb_store_unit
       sb_is_alloc <= sa_go_alloc;
       sb_own_slot <= sa_own_slot;
       sb_line_q <= sa_line;
+      sb_set_hot <= sa_set_hot;
       sb_mask <= sa_mask;
-      sb_alloc_way_q <= sa_way_pick;
+      sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
       sb_age <= (sa_age == 2'd3) ? 2'd3 : sa_age + 2'd1;
     end else if (sb_age != 2'd3) begin
       sb_age <= sb_age + 2'd1;
@@ -546,13 +588,27 @@ module vsb_store_unit
   // Keep the drain off every set that a store not yet past its lookup will
   // write, so that a store taken while the older chunk was undecided still
   // finds the older line to copy. A store that waits for a way in its set
-  // releases that set, because it waits for exactly that drain.
+  // releases that set, because it waits for exactly that drain. The release
+  // comes from the cycle before, which keeps the tag compare off the drain's
+  // search and costs the waiting store one cycle.
   logic sa_way_wait;
+  logic sa_wait_held;
+  logic sb_wait_held;
   logic [1:0] hold_bank [4];
   logic [5:0] hold_set [4];
   logic [3:0] hold_valid;
 
-  assign sa_way_wait = sa_store && !sa_zero && !sa_hit && !sa_has_free && !sa_full_own;
+  assign sa_way_wait = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && !sa_has_free && !sa_full_own;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sa_wait_held <= 1'b0;
+      sb_wait_held <= 1'b0;
+    end else begin
+      sa_wait_held <= sa_way_wait && !sa_load;
+      sb_wait_held <= sb_lookup_q && sb_wait && !sb_take;
+    end
+  end
 
   always_comb begin
     hold_valid[0] = q_valid[0] && !q_commit[0] && q_mask[0] != '0;
@@ -573,10 +629,10 @@ module vsb_store_unit
         drain_hold[hold_bank[k]][hold_set[k]] = 1'b1;
       end
     end
-    if (sa_way_wait) begin
+    if (sa_wait_held) begin
       drain_hold[sa_bank][sa_set] = 1'b0;
     end
-    if (sb_lookup_q && sb_wait) begin
+    if (sb_wait_held) begin
       drain_hold[sb_bank][sb_set] = 1'b0;
     end
   end

@@ -16,6 +16,7 @@ package vsb_model_pkg;
   localparam int ACK_SLACK = 8;
   localparam int PROVISIONAL_CYCLES = 24;
   localparam int SNOOP_STALL_LIMIT = 64;
+  localparam int COMMIT_READY_DELAY = 2;
 
   typedef bit [LINE_ADDR_BITS-1:0] line_t;
 
@@ -262,6 +263,8 @@ package vsb_model_pkg;
     int commit_credits_used;
     int drain_credits_used;
     int commit_ready_wrong;
+    int older_free_since;
+    int commit_ready_late;
     int snoop_stall;
 
     // Observations for the bench's partners
@@ -301,6 +304,8 @@ package vsb_model_pkg;
       commit_credits_used = 0;
       drain_credits_used = 0;
       commit_ready_wrong = 0;
+      older_free_since = NEVER;
+      commit_ready_late = 0;
       snoop_stall = 0;
       commits_ok = 0;
       last_abort_cycle = -1000;
@@ -532,6 +537,10 @@ package vsb_model_pkg;
       settle_stores();
       check_deadlines();
       finish_empty_drain();
+      if (older != null)
+        older_free_since = NEVER;
+      else if (older_free_since == NEVER)
+        older_free_since = now;
     endfunction
 
     // Core-domain reset
@@ -604,6 +613,7 @@ package vsb_model_pkg;
       alive = 1;
       epoch = '0;
       older = null;
+      older_free_since = now;
       if (running != null)
         running.state = ABORTED;
       serial_count++;
@@ -689,8 +699,9 @@ package vsb_model_pkg;
           count(0, -1, -1);
           count(5, 0, 1);
         end
-        if (s.abort_cause == ABORT_FAILURE && older.recall == RECALL_REQUIRED)
-          older.recall = RECALL_OPTIONAL;
+        // Own commit failure: the directories already dropped the request, so no recall
+        if (s.abort_cause == ABORT_FAILURE)
+          older.recall = RECALL_NONE;
         if (s.abort_cause != ABORT_SIGNATURE && older.recall != RECALL_NONE) begin
           older.recall_due = now + PACKET_DEADLINE;
           recall_wait.push_back(older);
@@ -1353,12 +1364,19 @@ package vsb_model_pkg;
       if (flit[251:8] != '0)
         fail($sformatf("recall with nonzero reserved bits: %064x", flit));
       found = 0;
+
+      // Match a required recall ahead of an optional one of the same tag
       foreach (recall_wait[i])
-        if (recall_wait[i].tag == flit[7:0]) begin
+        if (!found && recall_wait[i].tag == flit[7:0] && recall_wait[i].recall == RECALL_REQUIRED) begin
           recall_wait[i].recall = RECALL_SENT;
           recall_wait.delete(i);
           found = 1;
-          break;
+        end
+      foreach (recall_wait[i])
+        if (!found && recall_wait[i].tag == flit[7:0]) begin
+          recall_wait[i].recall = RECALL_SENT;
+          recall_wait.delete(i);
+          found = 1;
         end
       if (!found)
         fail($sformatf("recall of tag %02x that no abort called for", flit[7:0]));
@@ -1460,6 +1478,14 @@ package vsb_model_pkg;
         commit_ready_wrong++;
         if (commit_ready_wrong == 1)
           fail($sformatf("st_commit_ready high while chunk %02x is in state %0d", older.tag, older.state));
+      end
+
+      // The slot frees in the cycle after its last line or its abort, and st_commit_ready follows it
+      if (!s.st_commit_ready && older == null && now >= older_free_since + COMMIT_READY_DELAY) begin
+        commit_ready_late++;
+        if (commit_ready_late <= 3)
+          fail($sformatf("st_commit_ready low %0d cycles after the other slot was freed at %0d",
+                         now - older_free_since, older_free_since));
       end
     endfunction
 

@@ -1483,6 +1483,62 @@ module vsb_tb;
     check_counters();
   endtask
 
+  // A waiting chunk whose tag is still outstanding from an aborted request (M1)
+  task automatic stale_result_case(bit success);
+    bit [7:0] tag0;
+    bit [ADDR_BITS-1:0] first_line;
+    int aborts_before;
+    step($sformatf("recall: old %s for a reused tag while its new chunk waits (M1)", success ? "success" : "failure"));
+    first_line = line_addr(26'hE80 + 26'(success), 21, 2);
+    wait_cycles(40);
+    if (model.commit_credits_used != 0)
+      model.fail($sformatf("bench: %0d commit credits out before the M1 case", model.commit_credits_used));
+
+    // Tag 0 sends its request and is aborted with tag 1, leaving tag 0 outstanding
+    cm_hold = 1;
+    push_store(first_line, '1);
+    commit_held(tag0);
+    aborts_before = aborts_seen;
+    push_line_snoop(first_line);
+    wait_aborts(aborts_before + 1);
+
+    // Use up the last credits with acknowledgements, so that tag 2 can only wait
+    for (int i = 0; i < COMMIT_CREDITS - 2 * SIG_FLITS - 2; i++)
+      push_signature(8'hd0 + 8'(i), quiet_signature());
+    wait_snoops_done();
+    wait_cycles(10);
+
+    // Tag 2 reads the line, closes and is aborted while it waits
+    push_load(first_line, '1);
+    wait_cycles(8);
+    push_commit();
+    wait_stores_done();
+    wait_cycles(4);
+    if (model.older_state() != WAITING)
+      model.fail($sformatf("bench: chunk %02x in state %0d, expected waiting", model.older_tag(), model.older_state()));
+    aborts_before = aborts_seen;
+    push_line_snoop(first_line);
+    wait_aborts(aborts_before + 1);
+    wait_cycles(6);
+    if (model.running_tag() != tag0)
+      model.fail($sformatf("bench: running tag %02x after two double aborts, expected %02x", model.running_tag(), tag0));
+
+    // The new tag 0 closes and must wait for the first request's result
+    push_store(line_addr(26'hE90 + 26'(success), 22, 3), '1);
+    push_commit();
+    wait_stores_done();
+    cm_hold = 0;
+    wait_cycles(80);
+    if (model.older_state() != WAITING || model.older_tag() != tag0)
+      model.fail($sformatf("bench: chunk %02x in state %0d while tag %02x is outstanding, expected waiting",
+                           model.older_tag(), model.older_state(), tag0));
+
+    // The old result is stale, and the waiting chunk's own request follows it
+    set_result(tag0, success, 1);
+    release_result(tag0);
+    wait_older_gone();
+  endtask
+
   // Recalls, restarts and tag reuse
   task automatic test_recall();
     bit [7:0] tag;
@@ -1573,19 +1629,97 @@ module vsb_tb;
     wait_cycles(40);
     promise_held = 0;
     if (model.running_tag() != tag0)
-      $display("recall: running tag %02x, first pending tag was %02x", model.running_tag(), tag0);
+      model.fail($sformatf("bench: running tag %02x, first pending tag was %02x", model.running_tag(), tag0));
     fill(26'hE40, 8);
     push_commit();
     wait_stores_done();
     wait_cycles(80);
     if (model.older_state() != WAITING)
-      $display("recall: new chunk in state %0d while tag %02x is outstanding", model.older_state(), tag0);
+      model.fail($sformatf("bench: new chunk in state %0d while tag %02x is outstanding", model.older_state(), tag0));
     release_result(tag0);
     wait_cycles(60);
     release_result(tag2);
     wait_older_gone();
+
+    stale_result_case(0);
+    stale_result_case(1);
     quiesce();
     check_counters();
+  endtask
+
+  // A load behind a partial store that waits for the tag port in E3 (P1)
+  task automatic held_store_case();
+    bit [ADDR_BITS-1:0] other_set;
+    bit [ADDR_BITS-1:0] line;
+    int base;
+    for (int gap = 1; gap <= 3; gap++) begin
+      other_set = line_addr(26'h1800 + 26'(gap), 2 * gap + 1, 2);
+      line = line_addr(26'h1810 + 26'(gap), 2 * gap, 2);
+      base = cycle_count + 8;
+      push_store(other_set, '1, base);
+      push_store(line, '1, base + 1);
+      push_store(line, 64'hffff_ffff_0000_0000, base + 2);
+      push_load(line, '1, base + 2 + gap);
+      wait_stores_done();
+      wait_cycles(gap + 12);
+      push_load(line, '1);
+      wait_cycles(8);
+    end
+  endtask
+
+  // Loads of a new line and of the old line in a way reused after its drain (P2, P3)
+  task automatic reused_way_case(bit stream);
+    bit [25:0] tag;
+    bit [ADDR_BITS-1:0] old_line;
+    bit [ADDR_BITS-1:0] new_line;
+    int first_set;
+    tag = stream ? 26'h1a00 : 26'h1900;
+    first_set = stream ? 40 : 20;
+
+    // The older chunk fills both ways of each set and drains them
+    for (int k = 0; k < 15; k++) begin
+      push_store(line_addr(tag, first_set + k, 1), '1);
+      push_store(line_addr(tag + 26'h1, first_set + k, 1), '1);
+    end
+    wait_stores_done();
+    commit_and_drain();
+    if (stream) begin
+      stream_addr = line_addr(tag + 26'h3, first_set + 20, 1);
+      push_store(stream_addr, '1);
+      wait_stores_done();
+      wait_cycles(12);
+    end
+
+    // A partial store to a new line of each set, then a load one to five cycles later
+    for (int k = 0; k < 15; k++) begin
+      int gap;
+      gap = 1 + k % 5;
+      new_line = line_addr(tag + 26'h2, first_set + k, 1);
+      old_line = line_addr(tag + 26'(k / 5 == 2), first_set + k, 1);
+      // The stream starves the bank's tag writes, so it carries one store at a time
+      if (stream) begin
+        load_feed = 6;
+        wait_cycles(6);
+      end
+      push_store(new_line, 64'h0000_0000_0000_00ff);
+      wait_cycles(gap);
+      if (k < 5)
+        push_load(new_line, '1);
+      else
+        push_load(old_line, '1);
+      wait_cycles(12);
+      load_feed = 0;
+      wait_stores_done();
+      wait_cycles(8);
+    end
+    wait_cycles(20);
+    for (int k = 0; k < 15; k++) begin
+      push_load(line_addr(tag + 26'h2, first_set + k, 1), '1);
+      push_load(line_addr(tag, first_set + k, 1), '1);
+      push_load(line_addr(tag + 26'h1, first_set + k, 1), '1);
+    end
+    wait_cycles(12);
+    commit_and_drain();
   endtask
 
   // Pipeline hazards
@@ -1643,6 +1777,16 @@ module vsb_tb;
         push_load(line_addr(26'h1000 + 26'(a * 8 + l), (a * 6 + l) % 64, (a + l) % 4), random_mask());
     wait_cycles(60);
     commit_and_drain();
+
+    step("pipeline: load behind a partial store held in E3 (P1)");
+    held_store_case();
+    commit_and_drain();
+
+    step("pipeline: loads of a way reused after its drain (P2, P3)");
+    reused_way_case(0);
+
+    step("pipeline: the same with a load stream holding back the tag write (P2, P3)");
+    reused_way_case(1);
 
     step("pipeline: copy on write of a pending line");
     x = line_addr(26'h1100, 12, 3);
