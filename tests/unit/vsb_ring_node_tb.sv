@@ -52,6 +52,8 @@ module vsb_ring_node_tb;
   logic                  ev_recall = 1'b0;
   logic [SEED_BITS-1:0]  active_seeds;
   logic [5:0]            core_number;
+  logic                  core_number_write;
+  int                    core_number_writes;
 
   vsb_ring_node u_node (
     .ring_clk       (ring_clk),
@@ -94,8 +96,15 @@ module vsb_ring_node_tb;
     .ev_stale_request (ev_stale_request),
     .ev_recall        (ev_recall),
     .active_seeds     (active_seeds),
-    .core_number      (core_number)
+    .core_number      (core_number),
+    .core_number_write (core_number_write)
   );
+
+  // Count core number writes
+  initial core_number_writes = 0;
+  always @(posedge clk)
+    if (core_number_write)
+      core_number_writes++;
 
   // Hold the register response for rsp_delay cycles; core reset drops it
   logic        delayed_valid;
@@ -394,9 +403,11 @@ module vsb_ring_node_tb;
 
     // Core number, status and size
     $display("vsb_ring_node_tb: core number and status");
+    core_number_writes = 0;
     write_expect(8'h50, 16'hffe5, 1'b0);
     read_expect(8'h50, 16'h0025, 1'b0);
     check("core number", 32'(core_number), 32'h25);
+    check("core number write pulses", 32'(core_number_writes), 32'd1);
     slot0_state = SLOT_PENDING;
     slot1_state = SLOT_DRAINING;
     chunk_count = 2'd2;
