@@ -8,7 +8,7 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards), recomputed its budgets, and reported only faults
 that they could show with a failing case. The plan was fixed where a finding
 held, and the specification states the result. A bench run is named by its
-test setting (``test=review`` and so on), and a run under runs/ by its record.
+test setting (``test=pipeline`` and so on), and a run under runs/ by its record.
 
 Findings of the plan review
 ---------------------------
@@ -32,7 +32,7 @@ Findings of the plan review
        core presents ``st_commit`` only while it is high, and ``st_ready``
        ignores slot state.
      - ``test=workload`` (store rate while the older chunk commits and
-       drains), ``test=review``
+       drains), ``test=pipeline``
    * - F2
      - An abort decided in cycle *t* clears the slots at the end of *t*, and
        ``abort_valid`` reaches the core in *t* + 1. A store presented in *t*
@@ -41,7 +41,7 @@ Findings of the plan review
      - Chunk epochs on ``st_epoch`` and ``ld_epoch``. Requests with another
        epoch are taken and dropped. Four bits, sized for two aborts close
        together.
-     - ``test=aborts``, ``test=review``
+     - ``test=abort``
    * - F3
      - Store A allocates new line X, and its write reaches the buffer two
        cycles later. A load or store to X one cycle behind found neither, and
@@ -50,7 +50,7 @@ Findings of the plan review
      - Valid and owner flip-flops are set at allocation. Every lookup compares
        with the older stores of its bank in the store stations and the write
        buffer and takes the newest bytes.
-     - ``test=review`` (two partial stores and a load to a new line at every
+     - ``test=pipeline`` (two partial stores and a load to a new line at every
        spacing of 0 to 5 cycles), pipeline model
    * - F4
      - Chunk N holds bytes 0 to 31 of X and is pending, and chunk N+1 writes
@@ -59,7 +59,7 @@ Findings of the plan review
      - serious
      - Copy on write into a free way of the running chunk, with the byte-valid
        bits ORed. A lookup that hits both ways takes the running chunk's way.
-     - ``test=review`` (the sequence, a full-mask load and both drains),
+     - ``test=pipeline`` (the sequence, a full-mask load and both drains),
        message and pipeline models
    * - F5
      - With every lookup reading both tag macros, stores to new lines in bank
@@ -71,7 +71,7 @@ Findings of the plan review
        for valid ways. A snoop aborts without the tag confirm after 16 cycles
        of waiting. The one-bank load stream is stated as a limit.
      - ``test=workload`` (``store_gbps``, ``load_gbps``, ``snoop_gbps``,
-       ``drain_gbps``), ``test=review`` (snoop behind a one-bank load stream)
+       ``drain_gbps``), ``test=pipeline`` (snoop behind a one-bank load stream)
    * - F6
      - A seed write waited until both slots were empty, which never happens
        with chunks back to back. It held the ring, and cores updated at
@@ -80,7 +80,7 @@ Findings of the plan review
      - Shadow seeds written at once. A ring command copies them into the
        active set when both slots are free, after software has quiesced every
        core.
-     - ``test=review``
+     - ``test=ring``
    * - F7
      - ``rst_n`` with 6 of 17 commit flits sent and every credit in use left a
        partial packet, a credit count out of step with the router, and the
@@ -89,8 +89,8 @@ Findings of the plan review
      - Seeds, core number and chunk count have no reset. The commit and drain
        links reset with the core domain, the block leaves reset with full
        credits, and results for a tag that is not outstanding are dropped.
-     - ``test=resets`` (each reset alone in mid-packet and mid-drain, with an
-       access in the first cycle after it), ``test=review``
+     - ``test=reset`` (each reset alone in mid-packet and mid-drain, with an
+       access in the first cycle after it)
    * - F8
      - Eight line macros took 266 of a 340 um outline, leaving channels of at
        most 18.5 um for 1,042 pins each. The macros' 55 ps hold against 33 ps
@@ -148,14 +148,14 @@ is settled as follows.
      - While the tag write is pending, the macro's tag match for that set and
        way is suppressed in every lookup and the buffered tag is used. The
        drain stays off that way.
-     - ``test=cases``
+     - ``test=pipeline``
    * - R2
      - A line snoop aborted a pending chunk, and no recall was sent, because
        recalls rode only in acknowledgements.
      - Every abort of a chunk whose commit request has started sends a
        recall, in the acknowledgement of an incoming signature or otherwise
        as its own recall packet (type 5).
-     - ``test=cases``, message model
+     - ``test=recall``, message model
    * - R3
      - Two aborts came before one restart. The core advanced its own epoch
        once and stayed behind the block, which dropped the restarted chunk.
@@ -163,7 +163,7 @@ is settled as follows.
        and the core adopts the latest. After a core-domain reset the block
        reports an abort with cause ``reset`` and epoch 0 before it takes
        stores.
-     - ``test=cases``, message model
+     - ``test=recall``, message model
    * - R4
      - A load presented while a multi-flit incoming signature was arriving
        was not yet in the read signature when its hash bank was tested, and
@@ -172,18 +172,18 @@ is settled as follows.
        banks are tested against both slots in one cycle after the last flit.
        Loads still in the pipeline are tested against the held signature at
        their insert station.
-     - ``test=cases``
+     - ``test=recall``
    * - R5
      - The two-bit chunk count reused a tag while the result of its earlier,
        recalled request was in flight, and that result decided the new chunk.
      - Every tag is tracked from its request until its result returns,
        recalled ones included, and a new request waits while its tag is
        outstanding.
-     - ``test=cases``, message model
+     - ``test=recall``, message model
    * - R6
      - Two consecutive stores to different new lines of one set both saw the
        same way free and both allocated it.
      - Allocation for a bank and set is decided in store order, and a
        younger store to the same set waits until the older one's allocation
        is decided.
-     - ``test=cases``
+     - ``test=pipeline``
