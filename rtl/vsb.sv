@@ -191,8 +191,8 @@ module vsb
   end
 
   // Signature hash banks
-  logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] ld_sig_index;
   logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] st_sig_index;
+  logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] st_next_index;
   logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] sn_sig_index;
   logic                                      ld_insert_valid;
   logic                                      ld_insert_slot;
@@ -216,14 +216,14 @@ module vsb
     .scan_en            (scan_en),
     .rd_insert_valid    (ld_insert_valid),
     .rd_insert_slot     (ld_insert_slot),
-    .rd_insert_index    (ld_sig_index[0]),
     .wr_insert_valid    (st_insert_valid),
     .wr_insert_slot     (st_insert_slot),
     .wr_insert_index    (st_sig_index[0]),
     .clear              (clear),
-    .load_index         (ld_sig_index[0]),
+    .load_next_index    (ld_hash_index[0]),
     .load_write_hit     (load_write_hit[0]),
     .store_index        (st_sig_index[0]),
+    .store_next_index   (st_next_index[0]),
     .store_write_hit    (store_write_hit[0]),
     .snoop_index        (sn_sig_index[0]),
     .snoop_read_hit     (snoop_read_hit[0]),
@@ -245,14 +245,14 @@ module vsb
     .scan_en            (scan_en),
     .rd_insert_valid    (ld_insert_valid),
     .rd_insert_slot     (ld_insert_slot),
-    .rd_insert_index    (ld_sig_index[1]),
     .wr_insert_valid    (st_insert_valid),
     .wr_insert_slot     (st_insert_slot),
     .wr_insert_index    (st_sig_index[1]),
     .clear              (clear),
-    .load_index         (ld_sig_index[1]),
+    .load_next_index    (ld_hash_index[1]),
     .load_write_hit     (load_write_hit[1]),
     .store_index        (st_sig_index[1]),
+    .store_next_index   (st_next_index[1]),
     .store_write_hit    (store_write_hit[1]),
     .snoop_index        (sn_sig_index[1]),
     .snoop_read_hit     (snoop_read_hit[1]),
@@ -274,14 +274,14 @@ module vsb
     .scan_en            (scan_en),
     .rd_insert_valid    (ld_insert_valid),
     .rd_insert_slot     (ld_insert_slot),
-    .rd_insert_index    (ld_sig_index[2]),
     .wr_insert_valid    (st_insert_valid),
     .wr_insert_slot     (st_insert_slot),
     .wr_insert_index    (st_sig_index[2]),
     .clear              (clear),
-    .load_index         (ld_sig_index[2]),
+    .load_next_index    (ld_hash_index[2]),
     .load_write_hit     (load_write_hit[2]),
     .store_index        (st_sig_index[2]),
+    .store_next_index   (st_next_index[2]),
     .store_write_hit    (store_write_hit[2]),
     .snoop_index        (sn_sig_index[2]),
     .snoop_read_hit     (snoop_read_hit[2]),
@@ -303,14 +303,14 @@ module vsb
     .scan_en            (scan_en),
     .rd_insert_valid    (ld_insert_valid),
     .rd_insert_slot     (ld_insert_slot),
-    .rd_insert_index    (ld_sig_index[3]),
     .wr_insert_valid    (st_insert_valid),
     .wr_insert_slot     (st_insert_slot),
     .wr_insert_index    (st_sig_index[3]),
     .clear              (clear),
-    .load_index         (ld_sig_index[3]),
+    .load_next_index    (ld_hash_index[3]),
     .load_write_hit     (load_write_hit[3]),
     .store_index        (st_sig_index[3]),
+    .store_next_index   (st_next_index[3]),
     .store_write_hit    (store_write_hit[3]),
     .snoop_index        (sn_sig_index[3]),
     .snoop_read_hit     (snoop_read_hit[3]),
@@ -377,8 +377,6 @@ module vsb
   logic [BANKS-1:0]            sa_want_tags;
   logic [BANKS-1:0]            sa_pending;
   logic                        sa_pending_way;
-  logic [BANKS-1:0]            sa_alloc;
-  logic                        sa_alloc_way;
   logic                        sa_slot;
   logic [BANKS-1:0][1:0]       sa_way_valid;
   logic [BANKS-1:0][1:0]       sa_way_owner;
@@ -390,13 +388,9 @@ module vsb
   logic [BANKS-1:0]            sb_pending;
   logic                        sb_way;
   logic [TAG_BITS-1:0]         sb_tag;
-  logic [BANKS-1:0]            sb_alloc;
-  logic                        sb_alloc_way;
   logic                        sb_slot;
   logic [BANKS-1:0]            sb_line_read;
   logic [BANKS-1:0]            sb_line_want;
-  logic [BANKS-1:0]            sb_bv_read;
-  logic                        sb_src_way;
   logic [BANKS-1:0][1:0]       sb_way_valid;
   logic [BANKS-1:0][1:0]       sb_way_owner;
   logic [BANKS-1:0][1:0]       line_grant;
@@ -405,10 +399,10 @@ module vsb
 
   logic [BANKS-1:0]            sc_valid;
   logic [1:0]                  sc_kind;
-  logic [5:0]                  sc_set;
+  logic [BANKS-1:0][5:0]       sc_set;
   logic [TAG_BITS-1:0]         sc_tag;
-  logic                        sc_dest;
-  logic                        sc_src;
+  logic [BANKS-1:0]            sc_dest;
+  logic [BANKS-1:0]            sc_src;
   logic                        sc_slot;
   logic [511:0]                sc_data;
   logic [63:0]                 sc_mask;
@@ -472,8 +466,6 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[0]),
     .sa_want_tags (sa_want_tags[0]),
-    .sa_alloc     (sa_alloc[0]),
-    .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[0]),
     .sa_way_owner (sa_way_owner[0]),
@@ -486,13 +478,9 @@ module vsb
     .sb_pending   (sb_pending[0]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
-    .sb_alloc     (sb_alloc[0]),
-    .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[0]),
     .sb_line_want (sb_line_want[0]),
-    .sb_bv_read   (sb_bv_read[0]),
-    .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[0]),
     .sb_way_owner (sb_way_owner[0]),
     .line_grant   (line_grant[0]),
@@ -500,10 +488,10 @@ module vsb
     .wb_room      (wb_room[0]),
     .sc_valid     (sc_valid[0]),
     .sc_kind      (sc_kind),
-    .sc_set       (sc_set),
+    .sc_set       (sc_set[0]),
     .sc_tag       (sc_tag),
-    .sc_dest      (sc_dest),
-    .sc_src       (sc_src),
+    .sc_dest      (sc_dest[0]),
+    .sc_src       (sc_src[0]),
     .sc_slot      (sc_slot),
     .sc_data      (sc_data),
     .sc_mask      (sc_mask),
@@ -553,8 +541,6 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[1]),
     .sa_want_tags (sa_want_tags[1]),
-    .sa_alloc     (sa_alloc[1]),
-    .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[1]),
     .sa_way_owner (sa_way_owner[1]),
@@ -567,13 +553,9 @@ module vsb
     .sb_pending   (sb_pending[1]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
-    .sb_alloc     (sb_alloc[1]),
-    .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[1]),
     .sb_line_want (sb_line_want[1]),
-    .sb_bv_read   (sb_bv_read[1]),
-    .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[1]),
     .sb_way_owner (sb_way_owner[1]),
     .line_grant   (line_grant[1]),
@@ -581,10 +563,10 @@ module vsb
     .wb_room      (wb_room[1]),
     .sc_valid     (sc_valid[1]),
     .sc_kind      (sc_kind),
-    .sc_set       (sc_set),
+    .sc_set       (sc_set[1]),
     .sc_tag       (sc_tag),
-    .sc_dest      (sc_dest),
-    .sc_src       (sc_src),
+    .sc_dest      (sc_dest[1]),
+    .sc_src       (sc_src[1]),
     .sc_slot      (sc_slot),
     .sc_data      (sc_data),
     .sc_mask      (sc_mask),
@@ -634,8 +616,6 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[2]),
     .sa_want_tags (sa_want_tags[2]),
-    .sa_alloc     (sa_alloc[2]),
-    .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[2]),
     .sa_way_owner (sa_way_owner[2]),
@@ -648,13 +628,9 @@ module vsb
     .sb_pending   (sb_pending[2]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
-    .sb_alloc     (sb_alloc[2]),
-    .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[2]),
     .sb_line_want (sb_line_want[2]),
-    .sb_bv_read   (sb_bv_read[2]),
-    .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[2]),
     .sb_way_owner (sb_way_owner[2]),
     .line_grant   (line_grant[2]),
@@ -662,10 +638,10 @@ module vsb
     .wb_room      (wb_room[2]),
     .sc_valid     (sc_valid[2]),
     .sc_kind      (sc_kind),
-    .sc_set       (sc_set),
+    .sc_set       (sc_set[2]),
     .sc_tag       (sc_tag),
-    .sc_dest      (sc_dest),
-    .sc_src       (sc_src),
+    .sc_dest      (sc_dest[2]),
+    .sc_src       (sc_src[2]),
     .sc_slot      (sc_slot),
     .sc_data      (sc_data),
     .sc_mask      (sc_mask),
@@ -715,8 +691,6 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[3]),
     .sa_want_tags (sa_want_tags[3]),
-    .sa_alloc     (sa_alloc[3]),
-    .sa_alloc_way (sa_alloc_way),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[3]),
     .sa_way_owner (sa_way_owner[3]),
@@ -729,13 +703,9 @@ module vsb
     .sb_pending   (sb_pending[3]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
-    .sb_alloc     (sb_alloc[3]),
-    .sb_alloc_way (sb_alloc_way),
     .sb_slot      (sb_slot),
     .sb_line_read (sb_line_read[3]),
     .sb_line_want (sb_line_want[3]),
-    .sb_bv_read   (sb_bv_read[3]),
-    .sb_src_way   (sb_src_way),
     .sb_way_valid (sb_way_valid[3]),
     .sb_way_owner (sb_way_owner[3]),
     .line_grant   (line_grant[3]),
@@ -743,10 +713,10 @@ module vsb
     .wb_room      (wb_room[3]),
     .sc_valid     (sc_valid[3]),
     .sc_kind      (sc_kind),
-    .sc_set       (sc_set),
+    .sc_set       (sc_set[3]),
     .sc_tag       (sc_tag),
-    .sc_dest      (sc_dest),
-    .sc_src       (sc_src),
+    .sc_dest      (sc_dest[3]),
+    .sc_src       (sc_src[3]),
     .sc_slot      (sc_slot),
     .sc_data      (sc_data),
     .sc_mask      (sc_mask),
@@ -821,6 +791,7 @@ module vsb
     .hash_line      (st_hash_line),
     .hash_index     (st_hash_index),
     .sig_index      (st_sig_index),
+    .next_index     (st_next_index),
     .insert_valid   (st_insert_valid),
     .insert_slot    (st_insert_slot),
     .sig_hit        (st_sig_hit),
@@ -830,8 +801,6 @@ module vsb
     .sa_tag         (sa_tag),
     .sa_tag_read    (sa_tag_read),
     .sa_want_tags   (sa_want_tags),
-    .sa_alloc       (sa_alloc),
-    .sa_alloc_way   (sa_alloc_way),
     .sa_slot        (sa_slot),
     .sa_way_valid   (sa_way_valid),
     .sa_way_owner   (sa_way_owner),
@@ -844,13 +813,9 @@ module vsb
     .sb_pending     (sb_pending),
     .sb_way         (sb_way),
     .sb_tag         (sb_tag),
-    .sb_alloc       (sb_alloc),
-    .sb_alloc_way   (sb_alloc_way),
     .sb_slot        (sb_slot),
     .sb_line_read   (sb_line_read),
     .sb_line_want   (sb_line_want),
-    .sb_bv_read     (sb_bv_read),
-    .sb_src_way     (sb_src_way),
     .sb_way_valid   (sb_way_valid),
     .sb_way_owner   (sb_way_owner),
     .reader_match   (reader_match),
@@ -908,8 +873,6 @@ module vsb
     .e1_tag        (ld_e1_tag),
     .e1_slot       (ld_e1_slot),
     .hash_line     (ld_hash_line),
-    .hash_index    (ld_hash_index),
-    .sig_index     (ld_sig_index),
     .insert_valid  (ld_insert_valid),
     .insert_slot   (ld_insert_slot),
     .e3_valid      (ld_e3_valid),

@@ -26,8 +26,6 @@ module vsb_bank
   input  logic [TAG_BITS-1:0]  sa_tag,
   input  logic                 sa_tag_read,
   input  logic                 sa_want_tags,
-  input  logic                 sa_alloc,
-  input  logic                 sa_alloc_way,
   input  logic                 sa_slot,
   output logic [1:0]           sa_way_valid,
   output logic [1:0]           sa_way_owner,
@@ -42,13 +40,9 @@ module vsb_bank
   input  logic                 sb_pending,
   input  logic                 sb_way,
   input  logic [TAG_BITS-1:0]  sb_tag,
-  input  logic                 sb_alloc,
-  input  logic                 sb_alloc_way,
   input  logic                 sb_slot,
   input  logic                 sb_line_read,
   input  logic                 sb_line_want,
-  input  logic                 sb_bv_read,
-  input  logic                 sb_src_way,
   output logic [1:0]           sb_way_valid,
   output logic [1:0]           sb_way_owner,
   output logic [1:0]           line_grant,
@@ -161,25 +155,82 @@ module vsb_bank
   logic [5:0]           drain_out_set;
 
 
-  // Read valid and owner flops at each station's set through registered one-hot selects
-  for (genvar w = 0; w < WAYS; w++) begin : g_view
-    assign sa_way_valid[w] = |(line_valid[w] & sa_set_hot);
-    assign sa_way_owner[w] = |(line_owner[w] & sa_set_hot);
-    assign sb_way_valid[w] = |(line_valid[w] & sb_set_hot);
-    assign sb_way_owner[w] = |(line_owner[w] & sb_set_hot);
-    assign reader_valid[w] = |(line_valid[w] & reader_set_hot);
-    assign reader_owner[w] = |(line_owner[w] & reader_set_hot);
+  // Show the ways that the signature, compare and merge stations have allocated
+  // as valid to every lookup. Their valid and owner flops are set at the end of
+  // the following cycle, from these registered stations, which keeps the way
+  // search and the tag compare off the 256 flops of the bank.
+  logic [SETS-1:0]              sc_set_hot;
+  logic [2:0][WAYS-1:0]         new_way;
+  logic [2:0][5:0]              new_set;
+  logic [2:0]                   new_slot;
+  logic [4:0][5:0]              look_set;
+  logic [4:0][SETS-1:0]         look_hot;
+  logic [4:0][WAYS-1:0]         look_valid;
+  logic [4:0][WAYS-1:0]         look_owner;
+
+  assign sc_set_hot = SETS'(1) << sc_set;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      new_way[0][w] = sa_pending && sa_pending_way == 1'(w);
+      new_way[1][w] = sb_pending && sb_way == 1'(w);
+      new_way[2][w] = sc_valid && sc_kind != KIND_OWN && sc_dest == 1'(w);
+    end
+    new_set[0] = sa_set;
+    new_set[1] = sb_set;
+    new_set[2] = sc_set;
+    new_slot[0] = sa_slot;
+    new_slot[1] = sb_slot;
+    new_slot[2] = sc_slot;
   end
+
+  // Look up the signature and compare stations, the last tag reader and both load stations
+  assign look_set[0] = sa_set;
+  assign look_set[1] = sb_set;
+  assign look_set[2] = reader_set;
+  assign look_set[3] = ld_e1_set;
+  assign look_set[4] = ld2_set;
+  assign look_hot[0] = sa_set_hot;
+  assign look_hot[1] = sb_set_hot;
+  assign look_hot[2] = reader_set_hot;
+  assign look_hot[3] = ld_e1_set_hot;
+  assign look_hot[4] = ld2_set_hot;
+
+  always_comb begin
+    for (int v = 0; v < 5; v++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        logic fresh;
+        logic fresh_owner;
+        fresh = 1'b0;
+        fresh_owner = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          if (new_way[k][w] && new_set[k] == look_set[v]) begin
+            fresh = 1'b1;
+            fresh_owner = new_slot[k];
+          end
+        end
+        look_valid[v][w] = (|(line_valid[w] & look_hot[v])) || fresh;
+        look_owner[v][w] = fresh ? fresh_owner : (|(line_owner[w] & look_hot[v]));
+      end
+    end
+  end
+
+  assign sa_way_valid = look_valid[0];
+  assign sa_way_owner = look_owner[0];
+  assign sb_way_valid = look_valid[1];
+  assign sb_way_owner = look_owner[1];
+  assign reader_valid = look_valid[2];
+  assign reader_owner = look_owner[2];
 
   // Ports a load may use at this edge: tags and byte-valid words of its valid
   // ways, and the line of a way that is valid in the set it compares
   logic [1:0] ld1_read;
   logic [1:0] ld2_read;
 
-  assign ld1_read[0] = ld_e1_valid && (|(line_valid[0] & ld_e1_set_hot));
-  assign ld1_read[1] = ld_e1_valid && (|(line_valid[1] & ld_e1_set_hot));
-  assign ld2_read[0] = ld2_valid && (|(line_valid[0] & ld2_set_hot));
-  assign ld2_read[1] = ld2_valid && (|(line_valid[1] & ld2_set_hot));
+  assign ld1_read[0] = ld_e1_valid && look_valid[3][0];
+  assign ld1_read[1] = ld_e1_valid && look_valid[3][1];
+  assign ld2_read[0] = ld2_valid && look_valid[4][0];
+  assign ld2_read[1] = ld2_valid && look_valid[4][1];
 
   // Retire one buffered write on ports that no load can take. An entry of the
   // set whose byte-valid word a load reads at this edge waits, so that the load
@@ -207,8 +258,11 @@ module vsb_bank
     end
   end
 
-  assign retire_valid = |retire_pick;
-  assign retire_idx = !retire_pick[0];
+  // Offer one entry per cycle, chosen in the cycle before, so that the macros'
+  // write data, tag and byte-valid inputs are selected by a register. The
+  // choice stays on an entry until it retires, and moves to the other entry
+  // when that one could retire and the offered one could not.
+  assign retire_valid = retire_pick[retire_idx];
   assign retire_tag = retire_valid && wb_tag_pend[retire_idx];
 
   always_comb begin
@@ -268,22 +322,24 @@ module vsb_bank
   // The bank's own claim blocks its ports even when another bank's line is picked,
   // which keeps the picked issue off the store path. The claim skips the cycle after
   // one in which it held back a store or snoop, so that neither starves.
+  // The claim yields to any buffered write of its way, whether or not that write can
+  // retire in this cycle, so that it never waits on the store stations.
   logic drain_turn;
   logic drain_yield;
 
-  logic [1:0] retire_wants;
+  logic [1:0] buffer_holds;
 
   always_comb begin
-    retire_wants = '0;
+    buffer_holds = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (retire_able[e]) begin
-        retire_wants[wb_way[e]] = 1'b1;
+      if (wb_valid[e]) begin
+        buffer_holds[wb_way[e]] = 1'b1;
       end
     end
   end
 
-  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!retire_wants[0] || drain_turn) && !drain_yield;
-  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!retire_wants[1] || drain_turn) && !drain_yield;
+  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!buffer_holds[0] || drain_turn) && !drain_yield;
+  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!buffer_holds[1] || drain_turn) && !drain_yield;
   assign cand_way = !cand_ready[0];
   assign cand_set = cand_way_set[cand_way];
   assign drain_claim = |cand_ready;
@@ -296,7 +352,7 @@ module vsb_bank
     end else begin
       if (drain_issue) begin
         drain_turn <= 1'b0;
-      end else if (retire_valid && (|cand_found)) begin
+      end else if ((|(cand_found & buffer_holds)) && !drain_yield) begin
         drain_turn <= 1'b1;
       end
       drain_yield <= drain_claim && ((sa_want_tags && !sa_tag_read) || (sn_tag_want && !sn_tag_read) || sb_line_want);
@@ -316,13 +372,15 @@ module vsb_bank
   assign line_grant[0] = !ld2_read[0] && !retire_line[0] && !drain_claim;
   assign line_grant[1] = !ld2_read[1] && !retire_line[1] && !drain_claim;
 
-  // Record the store or snoop that reads the tags at this edge
+  // Record the store or snoop that reads the tags at this edge. The snoop is
+  // recorded whenever no store reads, because the view is only used in the
+  // cycle after its own read.
   always_ff @(posedge clk) begin
     if (sa_tag_read) begin
       reader_set <= sa_set;
       reader_set_hot <= sa_set_hot;
       reader_tag <= sa_tag;
-    end else if (sn_tag_read) begin
+    end else begin
       reader_set <= sn_set;
       reader_set_hot <= SETS'(1) << sn_set;
       reader_tag <= sn_tag;
@@ -330,7 +388,9 @@ module vsb_bank
   end
 
   // Substitute tags whose write is still on its way to the macro, for the
-  // load's set and for the set of the last store or snoop tag read
+  // load's set and for the set of the last store or snoop tag read. Every
+  // pending tag is compared at once and only the result is selected, so that
+  // the tag macro's output passes one comparator and a mux.
   logic [1:0][5:0]                    view_set;
   logic [1:0][TAG_BITS-1:0]           view_want;
   logic [1:0][1:0]                    view_match;
@@ -343,29 +403,29 @@ module vsb_bank
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int w = 0; w < WAYS; w++) begin
-        logic                pend_hit;
-        logic [TAG_BITS-1:0] pend_tag;
+        logic pend_hit;
+        logic pend_match;
         pend_hit = 1'b0;
-        pend_tag = '0;
+        pend_match = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
           if (wb_valid[e] && wb_tag_pend[e] && wb_set[e] == view_set[v] && wb_way[e] == 1'(w)) begin
             pend_hit = 1'b1;
-            pend_tag = wb_tag[e];
+            pend_match = wb_tag[e] == view_want[v];
           end
         end
         if (sc_valid && sc_kind != KIND_OWN && sc_set == view_set[v] && sc_dest == 1'(w)) begin
           pend_hit = 1'b1;
-          pend_tag = sc_tag;
+          pend_match = sc_tag == view_want[v];
         end
         if (sb_pending && sb_set == view_set[v] && sb_way == 1'(w)) begin
           pend_hit = 1'b1;
-          pend_tag = sb_tag;
+          pend_match = sb_tag == view_want[v];
         end
         if (sa_pending && sa_set == view_set[v] && sa_pending_way == 1'(w)) begin
           pend_hit = 1'b1;
-          pend_tag = sa_tag;
+          pend_match = sa_tag == view_want[v];
         end
-        view_match[v][w] = (pend_hit ? pend_tag : tag_rdata[w][TAG_BITS-1:0]) == view_want[v];
+        view_match[v][w] = pend_hit ? pend_match : tag_rdata[w][TAG_BITS-1:0] == view_want[v];
       end
     end
   end
@@ -379,8 +439,7 @@ module vsb_bank
   logic [1:0] load_line_read;
   logic [1:0] ld2_owner;
 
-  assign ld2_owner[0] = |(line_owner[0] & ld2_set_hot);
-  assign ld2_owner[1] = |(line_owner[1] & ld2_set_hot);
+  assign ld2_owner = look_owner[4];
   assign ld_match[0] = ld2_read[0] && view_match[0][0];
   assign ld_match[1] = ld2_read[1] && view_match[0][1];
   assign ld_hit = ld_match[0] || ld_match[1];
@@ -417,30 +476,61 @@ module vsb_bank
     end
   end
 
-  assign coalesce = sc_kind == KIND_OWN && src_any && !retiring[src_idx];
-  assign new_idx = wb_valid[0] && !retiring[0];
+  // Merge into the line's entry even while it retires, and keep the entry for
+  // another write, so that neither choice waits on the retire decision. A new
+  // entry takes a free one, which the compare station's room check leaves.
+  assign coalesce = sc_kind == KIND_OWN && src_any;
+  assign new_idx = wb_valid[0];
   assign sc_idx = coalesce ? src_idx : new_idx;
   assign sc_write = sc_valid && !clear[sc_slot];
 
   // Update the write buffer
+  // Fill an entry without the flash clear, which only keeps its valid bit low.
+  // The room that the compare station sees counts entries that the clear frees
+  // as taken, so that the abort decision stays off the store stations.
   logic [ENTRIES-1:0] wb_valid_next;
+  logic [ENTRIES-1:0] wb_valid_stay;
+  logic [ENTRIES-1:0] wb_fill;
   logic [ENTRIES-1:0] wb_load;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wb_load[e] = sc_write && sc_idx == 1'(e);
+      wb_fill[e] = sc_valid && sc_idx == 1'(e);
+      wb_load[e] = wb_fill[e] && !clear[sc_slot];
+      wb_valid_stay[e] = wb_fill[e] || (wb_valid[e] && !retiring[e]);
       wb_valid_next[e] = (wb_load[e] || (wb_valid[e] && !retiring[e])) && !clear[wb_load[e] ? sc_slot : wb_slot[e]];
     end
   end
 
-  assign wb_room = !(&wb_valid_next);
+  assign wb_room = !(&wb_valid_stay);
+
+  // Choose the entry that is offered to the macros in the next cycle
+  logic retire_next;
+
+  always_comb begin
+    if (!wb_valid_next[retire_idx]) begin
+      retire_next = wb_valid_next[!retire_idx] ? !retire_idx : 1'b0;
+    end else if (wb_valid_next[!retire_idx] && !retire_pick[retire_idx] && retire_pick[!retire_idx]) begin
+      retire_next = !retire_idx;
+    end else begin
+      retire_next = retire_idx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_idx <= 1'b0;
+    end else begin
+      retire_idx <= retire_next;
+    end
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
 
     vsb_icg u_gate (
       .clk         (clk),
-      .enable      (wb_load[e]),
+      .enable      (wb_fill[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -449,6 +539,18 @@ module vsb_bank
 
     always_ff @(posedge entry_clk) begin
       entry_data <= merged;
+      wb_set[e] <= sc_set;
+      wb_way[e] <= sc_dest;
+      wb_slot[e] <= sc_slot;
+      if (coalesce) begin
+        wb_bv_data[e] <= wb_bv_data[e] | sc_mask;
+        wb_bv_mask[e] <= wb_bv_mask[e] | sc_mask;
+      end else begin
+        wb_tag_pend[e] <= sc_kind != KIND_OWN;
+        wb_tag[e] <= sc_tag;
+        wb_bv_data[e] <= (sc_kind == KIND_COPY) ? (src_bv | sc_mask) : sc_mask;
+        wb_bv_mask[e] <= (sc_kind == KIND_OWN) ? sc_mask : '1;
+      end
     end
 
     assign wb_data[e] = entry_data;
@@ -458,23 +560,6 @@ module vsb_bank
         wb_valid[e] <= 1'b0;
       end else begin
         wb_valid[e] <= wb_valid_next[e];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (wb_load[e]) begin
-        wb_set[e] <= sc_set;
-        wb_way[e] <= sc_dest;
-        wb_slot[e] <= sc_slot;
-        if (coalesce) begin
-          wb_bv_data[e] <= wb_bv_data[e] | sc_mask;
-          wb_bv_mask[e] <= wb_bv_mask[e] | sc_mask;
-        end else begin
-          wb_tag_pend[e] <= sc_kind != KIND_OWN;
-          wb_tag[e] <= sc_tag;
-          wb_bv_data[e] <= (sc_kind == KIND_COPY) ? (src_bv | sc_mask) : sc_mask;
-          wb_bv_mask[e] <= (sc_kind == KIND_OWN) ? sc_mask : '1;
-        end
       end
     end
   end
@@ -566,10 +651,21 @@ module vsb_bank
 
   assign tag_wdata = {1'b1, wb_slot[retire_idx], wb_tag[retire_idx]};
 
+  // Read the lines and byte-valid words of every valid way for a partial store at
+  // the compare station whenever the port is free. The store moves on only in a
+  // cycle in which its source way was read, and the enables stay off its tag compare.
+  logic [1:0] store_line_read;
+  logic [1:0] store_bv_read;
+
+  assign store_line_read[0] = sb_line_read && sb_way_valid[0] && line_grant[0];
+  assign store_line_read[1] = sb_line_read && sb_way_valid[1] && line_grant[1];
+  assign store_bv_read[0] = sb_line_read && sb_way_valid[0] && bv_grant;
+  assign store_bv_read[1] = sb_line_read && sb_way_valid[1] && bv_grant;
+
   // Line macro ports
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      line_ce[w] = load_line_read[w] || retire_line[w] || (sb_line_read && sb_src_way == 1'(w)) || (drain_issue && cand_way == 1'(w));
+      line_ce[w] = load_line_read[w] || retire_line[w] || store_line_read[w] || (drain_issue && cand_way == 1'(w));
       line_we[w] = retire_line[w];
       if (ld2_read[w]) begin
         line_addr[w] = ld2_set;
@@ -588,7 +684,7 @@ module vsb_bank
   // Byte-valid ports
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      bv_rd_en[w] = ld1_read[w] || (sb_bv_read && sb_src_way == 1'(w)) || (drain_issue && cand_way == 1'(w));
+      bv_rd_en[w] = ld1_read[w] || store_bv_read[w] || (drain_issue && cand_way == 1'(w));
       bv_wr_en[w] = retire_line[w];
       if (ld1_read[w]) begin
         bv_rd_addr[w] = ld_e1_set;
@@ -610,17 +706,19 @@ module vsb_bank
       for (int i = 0; i < SETS; i++) begin
         logic set_sa;
         logic set_sb;
+        logic set_sc;
         logic owner_next;
         logic drained;
-        set_sa = sa_alloc && sa_alloc_way == 1'(w) && sa_set_hot[i];
-        set_sb = sb_alloc && sb_alloc_way == 1'(w) && sb_set_hot[i];
-        owner_next = set_sa ? sa_slot : (set_sb ? sb_slot : line_owner[w][i]);
+        set_sa = new_way[0][w] && sa_set_hot[i];
+        set_sb = new_way[1][w] && sb_set_hot[i];
+        set_sc = new_way[2][w] && sc_set_hot[i];
+        owner_next = set_sa ? sa_slot : (set_sb ? sb_slot : (set_sc ? sc_slot : line_owner[w][i]));
         drained = drain_issue && cand_way == 1'(w) && cand_set == 6'(i);
         if (!rst_n) begin
           line_valid[w][i] <= 1'b0;
           line_owner[w][i] <= 1'b0;
         end else begin
-          line_valid[w][i] <= (line_valid[w][i] || set_sa || set_sb) && !drained && !clear[owner_next];
+          line_valid[w][i] <= (line_valid[w][i] || set_sa || set_sb || set_sc) && !drained && !clear[owner_next];
           line_owner[w][i] <= owner_next;
         end
       end
@@ -640,10 +738,14 @@ module vsb_bank
   end
 
   // Pick the next line to drain in each way, skipping buffered writes and
-  // the sets that stores still have to look up
-  logic [1:0][SETS-1:0] cand_vector;
-  logic [1:0]           cand_next_found;
-  logic [1:0][5:0]      cand_next_set;
+  // the sets that stores still have to look up. Search once with the current
+  // candidate and once without it, and let the claim choose between the two at
+  // the end, so that the claim stays off the search.
+  logic [1:0][1:0][SETS-1:0] cand_vector;
+  logic [1:0][1:0]           search_found;
+  logic [1:0][1:0][5:0]      search_set;
+  logic [1:0]                cand_next_found;
+  logic [1:0][5:0]           cand_next_set;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -655,35 +757,51 @@ module vsb_bank
             pending = 1'b1;
           end
         end
-        cand_vector[w][i] = drain_enable && line_valid[w][i] && line_owner[w][i] == drain_slot && !pending && !drain_hold[i] && !(drain_issue && cand_way == 1'(w) && cand_set == 6'(i));
+        cand_vector[0][w][i] = drain_enable && line_valid[w][i] && line_owner[w][i] == drain_slot && !pending && !drain_hold[i];
+        cand_vector[1][w][i] = cand_vector[0][w][i] && cand_way_set[w] != 6'(i);
       end
     end
   end
 
   // Take the lowest candidate set in two steps of eight, to keep the search shallow
-  logic [1:0][7:0]      group_any;
-  logic [1:0][7:0][2:0] group_low;
-  logic [1:0][2:0]      group_pick;
+  logic [1:0][1:0][7:0]      group_any;
+  logic [1:0][1:0][7:0][2:0] group_low;
+  logic [1:0][1:0][2:0]      group_pick;
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      for (int g = 0; g < 8; g++) begin
-        group_any[w][g] = |cand_vector[w][8*g +: 8];
-        group_low[w][g] = '0;
-        for (int i = 7; i >= 0; i--) begin
-          if (cand_vector[w][8*g+i]) begin
-            group_low[w][g] = 3'(i);
+    for (int k = 0; k < 2; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int g = 0; g < 8; g++) begin
+          group_any[k][w][g] = |cand_vector[k][w][8*g +: 8];
+          group_low[k][w][g] = '0;
+          for (int i = 7; i >= 0; i--) begin
+            if (cand_vector[k][w][8*g+i]) begin
+              group_low[k][w][g] = 3'(i);
+            end
           end
         end
-      end
-      group_pick[w] = '0;
-      for (int g = 7; g >= 0; g--) begin
-        if (group_any[w][g]) begin
-          group_pick[w] = 3'(g);
+        group_pick[k][w] = '0;
+        for (int g = 7; g >= 0; g--) begin
+          if (group_any[k][w][g]) begin
+            group_pick[k][w] = 3'(g);
+          end
         end
+        search_found[k][w] = |group_any[k][w];
+        search_set[k][w] = {group_pick[k][w], group_low[k][w][group_pick[k][w]]};
       end
-      cand_next_found[w] = |group_any[w];
-      cand_next_set[w] = {group_pick[w], group_low[w][group_pick[w]]};
+    end
+  end
+
+  // Leave out the claimed line, which the drain may take in this cycle
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (drain_claim && cand_way == 1'(w)) begin
+        cand_next_found[w] = search_found[1][w];
+        cand_next_set[w] = search_set[1][w];
+      end else begin
+        cand_next_found[w] = search_found[0][w];
+        cand_next_set[w] = search_set[0][w];
+      end
     end
   end
 

@@ -33,8 +33,6 @@ module vsb_load_unit
 
   // Hash and signatures
   output logic [LINE_ADDR_BITS-1:0]                 hash_line,
-  input  logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] hash_index,
-  output logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] sig_index,
   output logic                                      insert_valid,
   output logic                                      insert_slot,
 
@@ -55,11 +53,14 @@ module vsb_load_unit
   logic [63:0]               e1_mask;
   logic                      e1_slot_q;
 
+  // Count a stale load from its port register, to keep the counter off the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e1_valid <= 1'b0;
+      stale_request <= 1'b0;
     end else begin
       e1_valid <= ld_valid && ld_epoch == epoch && !block && !clear[running_slot];
+      stale_request <= ld_valid && ld_epoch != epoch && !block;
     end
   end
 
@@ -70,7 +71,6 @@ module vsb_load_unit
     e1_slot_q <= running_slot;
   end
 
-  assign stale_request = ld_valid && ld_epoch != epoch && !block;
   assign e1_set = e1_line[7:2];
   assign e1_tag = e1_line[LINE_ADDR_BITS-1:8];
   assign e1_slot = e1_slot_q;
@@ -103,7 +103,6 @@ module vsb_load_unit
     e2_line <= e1_line;
     e2_mask <= e1_mask;
     e2_slot <= e1_slot_q;
-    sig_index <= hash_index;
   end
 
   assign insert_valid = e2_valid;

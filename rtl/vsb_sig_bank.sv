@@ -9,16 +9,16 @@ module vsb_sig_bank #(
   // Inserts and flash clear
   input  logic                        rd_insert_valid,
   input  logic                        rd_insert_slot,
-  input  logic [$clog2(SIG_BITS)-1:0] rd_insert_index,
   input  logic                        wr_insert_valid,
   input  logic                        wr_insert_slot,
   input  logic [$clog2(SIG_BITS)-1:0] wr_insert_index,
   input  logic [1:0]                  clear,
 
   // Lookups
-  input  logic [$clog2(SIG_BITS)-1:0] load_index,
+  input  logic [$clog2(SIG_BITS)-1:0] load_next_index,
   output logic [1:0]                  load_write_hit,
   input  logic [$clog2(SIG_BITS)-1:0] store_index,
+  input  logic [$clog2(SIG_BITS)-1:0] store_next_index,
   output logic [1:0]                  store_write_hit,
   input  logic [$clog2(SIG_BITS)-1:0] snoop_index,
   output logic [1:0]                  snoop_read_hit,
@@ -39,6 +39,7 @@ module vsb_sig_bank #(
 );
 
   logic [SIG_BITS-1:0] read_set;
+  logic [SIG_BITS-1:0] load_line;
   logic [SIG_BITS-1:0] write_set;
   logic [1:0]          read_insert;
   logic [1:0]          write_insert;
@@ -54,7 +55,7 @@ module vsb_sig_bank #(
   assign write_insert[1] = wr_insert_valid & wr_insert_slot;
 
   // Decode the insert indexes
-  assign read_set = SIG_BITS'(1) << rd_insert_index;
+  assign read_set = load_line;
   assign write_set = SIG_BITS'(1) << wr_insert_index;
 
   // Clock each array only for an insert, a clear or reset
@@ -111,19 +112,24 @@ module vsb_sig_bank #(
     end
   end
 
-  // Decode each lookup index once; every select is an AND-OR over the one-hot lines
-  logic [SIG_BITS-1:0] load_line;
+  // Decode each lookup index once; every select is an AND-OR over the one-hot lines.
+  // The load's index is decoded before its register, because its select reaches
+  // the line macros' enables in the same cycle.
   logic [SIG_BITS-1:0] store_line;
+  logic [SIG_BITS-1:0] store_next_line;
   logic [SIG_BITS-1:0] snoop_line;
 
-  assign load_line = SIG_BITS'(1) << load_index;
+  always_ff @(posedge clk) begin
+    load_line <= SIG_BITS'(1) << load_next_index;
+  end
   assign store_line = SIG_BITS'(1) << store_index;
+  assign store_next_line = SIG_BITS'(1) << store_next_index;
   assign snoop_line = SIG_BITS'(1) << snoop_index;
 
   assign load_write_hit[0] = |(write_sig0 & load_line);
   assign load_write_hit[1] = |(write_sig1 & load_line);
-  assign store_write_hit[0] = |(write_sig0 & store_line);
-  assign store_write_hit[1] = |(write_sig1 & store_line);
+  assign store_write_hit[0] = |(write_sig0 & store_next_line);
+  assign store_write_hit[1] = |(write_sig1 & store_next_line);
   assign snoop_read_hit[0] = |(read_sig0 & snoop_line);
   assign snoop_read_hit[1] = |(read_sig1 & snoop_line);
   assign snoop_write_hit[0] = |(write_sig0 & snoop_line);

@@ -111,7 +111,8 @@ module vsb_snoop_unit
   logic                           s2_take;
 
   assign push = sn_valid && sn_ready;
-  assign head = q_valid[q_head_ptr] ? q_head_ptr : !q_head_ptr;
+  // The pointer always rests on the older entry, or where the next push goes
+  assign head = q_head_ptr;
   assign head_valid = |q_valid;
   assign push_idx = q_valid[head] ? !head : head;
   assign pop = head_valid && s2_take;

@@ -34,6 +34,7 @@ module vsb_store_unit
   output logic [LINE_ADDR_BITS-1:0]                 hash_line,
   input  logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] hash_index,
   output logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] sig_index,
+  output logic [HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] next_index,
   output logic                                      insert_valid,
   output logic                                      insert_slot,
   input  logic [1:0]                                sig_hit,
@@ -45,8 +46,6 @@ module vsb_store_unit
   output logic [TAG_BITS-1:0]                       sa_tag,
   output logic [BANKS-1:0]                          sa_tag_read,
   output logic [BANKS-1:0]                          sa_want_tags,
-  output logic [BANKS-1:0]                          sa_alloc,
-  output logic                                      sa_alloc_way,
   output logic                                      sa_slot,
   input  logic [BANKS-1:0][1:0]                     sa_way_valid,
   input  logic [BANKS-1:0][1:0]                     sa_way_owner,
@@ -61,13 +60,9 @@ module vsb_store_unit
   output logic [BANKS-1:0]                          sb_pending,
   output logic                                      sb_way,
   output logic [TAG_BITS-1:0]                       sb_tag,
-  output logic [BANKS-1:0]                          sb_alloc,
-  output logic                                      sb_alloc_way,
   output logic                                      sb_slot,
   output logic [BANKS-1:0]                          sb_line_read,
   output logic [BANKS-1:0]                          sb_line_want,
-  output logic [BANKS-1:0]                          sb_bv_read,
-  output logic                                      sb_src_way,
   input  logic [BANKS-1:0][1:0]                     sb_way_valid,
   input  logic [BANKS-1:0][1:0]                     sb_way_owner,
   input  logic [BANKS-1:0][1:0]                     reader_match,
@@ -78,10 +73,10 @@ module vsb_store_unit
   // Merge station at the banks
   output logic [BANKS-1:0]                          sc_valid,
   output logic [1:0]                                sc_kind,
-  output logic [5:0]                                sc_set,
+  output logic [BANKS-1:0][5:0]                     sc_set,
   output logic [TAG_BITS-1:0]                       sc_tag,
-  output logic                                      sc_dest,
-  output logic                                      sc_src,
+  output logic [BANKS-1:0]                          sc_dest,
+  output logic [BANKS-1:0]                          sc_src,
   output logic                                      sc_slot,
   output logic [511:0]                              sc_data,
   output logic [63:0]                               sc_mask,
@@ -113,6 +108,7 @@ module vsb_store_unit
   logic [1:0]                             q_slot;
   logic [1:0][1:0]                        q_age;
   logic [1:0][LINE_ADDR_BITS-1:0]         q_line;
+  logic [1:0][HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] q_index;
   logic [1:0][511:0]                      q_data;
   logic [1:0][63:0]                       q_mask;
   logic                                   q_head_ptr;
@@ -126,7 +122,7 @@ module vsb_store_unit
   logic [LINE_ADDR_BITS-1:0]              sa_line;
   logic [511:0]                           sa_data;
   logic [63:0]                            sa_mask;
-  logic                                   sa_hit_held;
+  logic                                   sa_hit_q;
 
   // Tag compare station
   logic                                   sb_valid;
@@ -145,14 +141,19 @@ module vsb_store_unit
   logic                                   sc_valid_q;
   logic                                   sc_commit;
   logic [1:0]                             sc_bank;
+  logic [BANKS-1:0]                       sc_bank_hot;
   logic [LINE_ADDR_BITS-1:0]              sc_line;
 
   // Station handshakes
   logic sb_take;
+  logic next_inserted;
   logic sb_killed;
   logic sb_overflow;
   logic sa_enter;
   logic sb_enter;
+  logic sa_enter_live;
+  logic sb_enter_live;
+  logic sc_enter_live;
 
   // Take transfers at the port
   logic take;
@@ -160,6 +161,7 @@ module vsb_store_unit
   logic push;
   logic push_idx;
   logic head;
+  logic head_after;
   logic head_valid;
   logic sa_load;
   logic pop;
@@ -167,16 +169,19 @@ module vsb_store_unit
   assign take = st_valid && st_ready;
   assign live = take && st_epoch == epoch && !clear[running_slot];
   assign push = live && (!st_commit || commit_allowed);
-  assign stale_request = take && st_epoch != epoch;
   assign commit_take = live && st_commit && commit_allowed;
 
-  assign head = q_valid[q_head_ptr] ? q_head_ptr : !q_head_ptr;
+  assign head = q_head_ptr;
   assign head_valid = |q_valid;
   assign push_idx = q_valid[head] ? !head : head;
   assign pop = head_valid && sa_load;
 
-  // Queue entries
+  // Queue entries. The head pointer is kept on a valid entry whenever one is
+  // left, so that it can select the head's fields straight from its register.
   logic [1:0] q_valid_next;
+  logic [1:0] q_valid_stay;
+
+  assign head_after = pop ? !head : head;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -184,7 +189,8 @@ module vsb_store_unit
       logic slot_next;
       loading = push && push_idx == 1'(e);
       slot_next = loading ? running_slot : q_slot[e];
-      q_valid_next[e] = (loading || (q_valid[e] && !(pop && head == 1'(e)))) && !clear[slot_next];
+      q_valid_stay[e] = loading || (q_valid[e] && !(pop && head == 1'(e)));
+      q_valid_next[e] = q_valid_stay[e] && !clear[slot_next];
     end
   end
 
@@ -200,11 +206,13 @@ module vsb_store_unit
       q_valid <= '0;
       q_head_ptr <= 1'b0;
       st_ready <= 1'b0;
+      stale_request <= 1'b0;
       stuck_count <= '0;
     end else begin
       q_valid <= q_valid_next;
-      q_head_ptr <= pop ? !head : head;
-      st_ready <= !block && !(&q_valid_next) && !stuck;
+      stale_request <= take && st_epoch != epoch;
+      q_head_ptr <= (q_valid_next[head_after] || !q_valid_next[!head_after]) ? head_after : !head_after;
+      st_ready <= !block && !(&q_valid_stay) && !stuck;
       if (sa_valid && !sa_load) begin
         stuck_count <= stuck ? stuck_count : stuck_count + 2'd1;
       end else begin
@@ -213,15 +221,17 @@ module vsb_store_unit
     end
   end
 
+  // Fill the free entry with every transfer taken, so that the epoch check and
+  // the flash clear only decide its valid bit
   for (genvar e = 0; e < 2; e++) begin : g_queue
     logic entry_clk;
-    logic loading;
+    logic filling;
 
-    assign loading = push && push_idx == 1'(e);
+    assign filling = take && push_idx == 1'(e);
 
     vsb_icg u_gate (
       .clk         (clk),
-      .enable      (loading),
+      .enable      (filling),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -230,16 +240,17 @@ module vsb_store_unit
 
     always_ff @(posedge entry_clk) begin
       entry_data <= st_data;
+      q_commit[e] <= st_commit;
+      q_slot[e] <= running_slot;
+      q_line[e] <= st_addr[ADDR_BITS-1:6];
+      q_index[e] <= hash_index;
+      q_mask[e] <= st_commit ? '0 : st_mask;
     end
 
     assign q_data[e] = entry_data;
 
     always_ff @(posedge clk) begin
-      if (loading) begin
-        q_commit[e] <= st_commit;
-        q_slot[e] <= running_slot;
-        q_line[e] <= st_addr[ADDR_BITS-1:6];
-        q_mask[e] <= st_commit ? '0 : st_mask;
+      if (filling) begin
         q_age[e] <= '0;
       end else if (q_age[e] != 2'd3) begin
         q_age[e] <= q_age[e] + 2'd1;
@@ -247,17 +258,59 @@ module vsb_store_unit
     end
   end
 
-  assign hash_line = q_line[head];
+  // Hash the address at the port, so that the queue head can look up the
+  // write signature a cycle ahead of the signature station
+  assign hash_line = st_addr[ADDR_BITS-1:6];
+  assign next_index = q_index[head];
 
   // Decode the station addresses
   logic [1:0]          sa_bank;
   logic [1:0]          sb_bank;
+  logic [BANKS-1:0]    sa_bank_hot;
+  logic [BANKS-1:0]    sb_bank_hot;
+  logic [1:0]          sa_bank_ways;
+  logic [1:0]          sa_bank_owners;
+  logic                sa_bank_grant;
+  logic [1:0]          sb_bank_ways;
+  logic [1:0]          sb_bank_owners;
+  logic [1:0]          sb_bank_match;
+  logic [1:0]          sb_bank_line_grant;
+  logic                sb_bank_bv_grant;
+  logic                sb_bank_room;
   logic                sa_store;
   logic                sa_zero;
   logic                sb_lookup_q;
 
   assign sa_bank = sa_line[1:0];
   assign sb_bank = sb_line_q[1:0];
+
+  // Select the bank's answers with the registered one-hot bank of each station
+  always_comb begin
+    sa_bank_ways = '0;
+    sa_bank_owners = '0;
+    sa_bank_grant = 1'b0;
+    sb_bank_ways = '0;
+    sb_bank_owners = '0;
+    sb_bank_match = '0;
+    sb_bank_line_grant = '0;
+    sb_bank_bv_grant = 1'b0;
+    sb_bank_room = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (sa_bank_hot[b]) begin
+        sa_bank_ways |= sa_way_valid[b];
+        sa_bank_owners |= sa_way_owner[b];
+        sa_bank_grant |= tag_grant[b];
+      end
+      if (sb_bank_hot[b]) begin
+        sb_bank_ways |= sb_way_valid[b];
+        sb_bank_owners |= sb_way_owner[b];
+        sb_bank_match |= reader_match[b];
+        sb_bank_line_grant |= line_grant[b];
+        sb_bank_bv_grant |= bv_grant[b];
+        sb_bank_room |= wb_room[b];
+      end
+    end
+  end
   assign sa_set = sa_line[7:2];
   assign sa_tag = sa_line[LINE_ADDR_BITS-1:8];
   assign sb_set = sb_line_q[7:2];
@@ -274,6 +327,9 @@ module vsb_store_unit
   assign group_valid = insert_valid;
   assign group_slot = sa_own_slot;
   assign group_bit = sa_line[5:0];
+
+  // Count the insert of this cycle in the queue head's lookup, which cannot see it yet
+  assign next_inserted = insert_valid && sig_index == q_index[head];
 
   // Signature station: a hit reads the tags, a miss allocates at once.
   // The tag read and the allocation go ahead when the compare station was
@@ -299,37 +355,39 @@ module vsb_store_unit
   logic       sa_leave;
   logic       sa_killed;
 
-  assign sa_hit = sa_first ? (|sig_hit) : sa_hit_held;
-  assign sa_ways = sa_way_valid[sa_bank];
-  assign sa_owners = sa_way_owner[sa_bank];
+  assign sa_hit = sa_hit_q;
+  assign sa_ways = sa_bank_ways;
+  assign sa_owners = sa_bank_owners;
   assign sa_has_free = !(&sa_ways);
   assign sa_way_pick = sa_ways[0];
   assign sa_full_own = (&sa_ways) && sa_owners[0] == sa_own_slot && sa_owners[1] == sa_own_slot;
-  assign sa_order_wait = sb_lookup_q && sb_bank == sa_bank && sb_set == sa_set;
+  assign sa_order_wait = sb_lookup_q && (|(sb_bank_hot & sa_bank_hot)) && sb_set == sa_set;
   assign sa_killed = sa_valid && clear[sa_own_slot];
   assign sa_overflow = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_full_own;
-  assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && tag_grant[sa_bank] && sb_free;
+  assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sa_bank_grant && sb_free;
   assign sa_try_alloc = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_has_free && !sa_order_wait && sb_free;
   assign sa_go_lookup = sa_try_lookup && sb_take;
   assign sa_go_alloc = (sa_try_alloc || (sa_store && sa_alloc_done)) && sb_take;
   assign sa_leave = sa_go_lookup || sa_go_alloc || sa_overflow || (sa_store && sa_zero) || (sa_valid && sa_commit && sb_take);
-  assign sa_load = !sa_valid || sa_leave || sa_killed;
-  assign sa_enter = sa_load && head_valid && !clear[q_slot[head]];
-  assign sb_enter = (sa_go_lookup || sa_go_alloc || (sa_valid && sa_commit && sb_take)) && !sa_killed;
+  // Move the stations without the flash clear, which only drops what it kills at
+  // the end of the cycle. This keeps the abort decision off the station enables.
+  assign sa_load = !sa_valid || sa_leave;
+  assign sa_enter = sa_load && head_valid;
+  assign sa_enter_live = sa_enter && !clear[q_slot[head]];
+  assign sb_enter = sa_go_lookup || sa_go_alloc || (sa_valid && sa_commit && sb_take);
+  assign sb_enter_live = sb_enter && !sa_killed;
 
   // A store holds back the buffer's tag writes in its first cycle here only, because a
   // store that waits on a full buffer must let it drain
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      sa_here[b] = sa_store && !sa_zero && sa_bank == 2'(b);
-      sa_tag_read[b] = sa_try_lookup && sa_bank == 2'(b);
-      sa_want_tags[b] = sa_store && !sa_zero && !sa_alloc_done && sa_first && sa_hit && sa_bank == 2'(b);
-      sa_alloc[b] = sa_try_alloc && sa_bank == 2'(b);
-      sa_pending[b] = sa_store && sa_alloc_done && sa_bank == 2'(b);
+      sa_here[b] = sa_store && !sa_zero && sa_bank_hot[b];
+      sa_tag_read[b] = sa_try_lookup && sa_bank_hot[b];
+      sa_want_tags[b] = sa_store && !sa_zero && !sa_alloc_done && sa_first && sa_hit && sa_bank_hot[b];
+      sa_pending[b] = sa_store && sa_alloc_done && sa_bank_hot[b];
     end
   end
 
-  assign sa_alloc_way = sa_way_pick;
   assign sa_pending_way = sa_alloc_way_q;
 
   always_ff @(posedge clk) begin
@@ -354,7 +412,7 @@ module vsb_store_unit
       sa_first <= 1'b0;
     end else begin
       if (sa_load) begin
-        sa_valid <= sa_enter;
+        sa_valid <= sa_enter_live;
         sa_first <= 1'b1;
       end else begin
         sa_valid <= sa_valid && !sa_killed;
@@ -374,22 +432,21 @@ module vsb_store_unit
 
   always_ff @(posedge sa_clk) begin
     sa_data <= q_data[head];
+    sa_commit <= q_commit[head];
+    sa_own_slot <= q_slot[head];
+    sa_line <= q_line[head];
+    sa_bank_hot <= BANKS'(1) << q_line[head][1:0];
+    sa_set_hot <= SETS'(1) << q_line[head][7:2];
+    sa_mask <= q_mask[head];
+    sig_index <= q_index[head];
+    sa_hit_q <= (|sig_hit) || next_inserted;
   end
 
   always_ff @(posedge clk) begin
     if (sa_enter) begin
-      sa_commit <= q_commit[head];
-      sa_own_slot <= q_slot[head];
-      sa_line <= q_line[head];
-      sa_set_hot <= SETS'(1) << q_line[head][7:2];
-      sa_mask <= q_mask[head];
       sa_age <= (q_age[head] == 2'd3) ? 2'd3 : q_age[head] + 2'd1;
-      sig_index <= hash_index;
     end else if (sa_age != 2'd3) begin
       sa_age <= sa_age + 2'd1;
-    end
-    if (sa_first) begin
-      sa_hit_held <= |sig_hit;
     end
   end
 
@@ -420,9 +477,9 @@ module vsb_store_unit
   logic       sb_go;
   logic       sb_leave;
 
-  assign sb_ways = sb_way_valid[sb_bank];
-  assign sb_owners = sb_way_owner[sb_bank];
-  assign sb_match = (sb_first ? reader_match[sb_bank] : sb_match_held) & sb_ways;
+  assign sb_ways = sb_bank_ways;
+  assign sb_owners = sb_bank_owners;
+  assign sb_match = (sb_first ? sb_bank_match : sb_match_held) & sb_ways;
   assign sb_own_hit[0] = sb_match[0] && sb_owners[0] == sb_own_slot;
   assign sb_own_hit[1] = sb_match[1] && sb_owners[1] == sb_own_slot;
   assign sb_old_hit[0] = sb_match[0] && sb_owners[0] != sb_own_slot;
@@ -462,25 +519,21 @@ module vsb_store_unit
     end
   end
 
-  assign sb_ports = !sb_read || (line_grant[sb_bank][sb_src] && (sb_kind_next != KIND_COPY || bv_grant[sb_bank]));
-  assign sb_go = sb_valid && !sb_commit && !sb_overflow && !sb_wait && wb_room[sb_bank] && sb_ports && !sb_killed;
+  assign sb_ports = !sb_read || (sb_bank_line_grant[sb_src] && (sb_kind_next != KIND_COPY || sb_bank_bv_grant));
+  assign sb_go = sb_valid && !sb_commit && !sb_overflow && !sb_wait && sb_bank_room && sb_ports;
   assign sb_leave = sb_go || (sb_valid && sb_commit) || (sb_valid && sb_overflow);
-  assign sb_take = !sb_valid || sb_leave || sb_killed;
+  assign sb_take = !sb_valid || sb_leave;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      sb_here[b] = sb_valid && !sb_commit && sb_bank == 2'(b);
-      sb_pending[b] = sb_valid && sb_is_alloc && sb_bank == 2'(b);
-      sb_alloc[b] = sb_go && sb_kind_next != KIND_OWN && !sb_is_alloc && sb_bank == 2'(b);
-      sb_line_read[b] = sb_go && sb_read && sb_bank == 2'(b);
-      sb_line_want[b] = sb_valid && !sb_commit && sb_read && sb_bank == 2'(b);
-      sb_bv_read[b] = sb_go && sb_read && sb_kind_next == KIND_COPY && sb_bank == 2'(b);
+      sb_here[b] = sb_valid && !sb_commit && sb_bank_hot[b];
+      sb_pending[b] = sb_valid && sb_is_alloc && sb_bank_hot[b];
+      sb_line_read[b] = sb_valid && !sb_commit && !sb_is_alloc && !sb_full && sb_bank_hot[b];
+      sb_line_want[b] = sb_valid && !sb_commit && sb_read && sb_bank_hot[b];
     end
   end
 
   assign sb_way = sb_alloc_way_q;
-  assign sb_alloc_way = sb_dest;
-  assign sb_src_way = sb_src;
   assign sa_holding = sa_store && !sa_zero;
   assign sa_line_out = sa_line;
   assign sb_lookup = sb_lookup_q;
@@ -493,7 +546,7 @@ module vsb_store_unit
       sb_first <= 1'b0;
     end else begin
       if (sb_take) begin
-        sb_valid <= sb_enter;
+        sb_valid <= sb_enter_live;
         sb_first <= 1'b1;
       end else begin
         sb_valid <= sb_valid && !sb_killed;
@@ -513,36 +566,38 @@ module vsb_store_unit
 
   always_ff @(posedge sb_clk) begin
     sb_data <= sa_data;
+    sb_commit <= sa_commit;
+    sb_is_alloc <= sa_go_alloc;
+    sb_own_slot <= sa_own_slot;
+    sb_line_q <= sa_line;
+    sb_bank_hot <= sa_bank_hot;
+    sb_set_hot <= sa_set_hot;
+    sb_mask <= sa_mask;
+    sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
   end
 
   always_ff @(posedge clk) begin
     if (sb_enter) begin
-      sb_commit <= sa_commit;
-      sb_is_alloc <= sa_go_alloc;
-      sb_own_slot <= sa_own_slot;
-      sb_line_q <= sa_line;
-      sb_set_hot <= sa_set_hot;
-      sb_mask <= sa_mask;
-      sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
       sb_age <= (sa_age == 2'd3) ? 2'd3 : sa_age + 2'd1;
     end else if (sb_age != 2'd3) begin
       sb_age <= sb_age + 2'd1;
     end
     if (sb_first) begin
-      sb_match_held <= reader_match[sb_bank];
+      sb_match_held <= sb_bank_match;
     end
   end
 
   // Merge station, which always moves on into the write buffer
   logic sc_enter;
 
-  assign sc_enter = (sb_go || (sb_valid && sb_commit)) && !sb_killed;
+  assign sc_enter = sb_go || (sb_valid && sb_commit);
+  assign sc_enter_live = sc_enter && !sb_killed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sc_valid_q <= 1'b0;
     end else begin
-      sc_valid_q <= sc_enter;
+      sc_valid_q <= sc_enter_live;
     end
   end
 
@@ -557,27 +612,23 @@ module vsb_store_unit
 
   always_ff @(posedge sc_clk) begin
     sc_data <= sb_data;
+    sc_commit <= sb_commit;
+    sc_kind <= sb_kind_next;
+    sc_bank <= sb_bank;
+    sc_bank_hot <= sb_bank_hot;
+    sc_line <= sb_line_q;
+    sc_dest <= {BANKS{sb_dest}};
+    sc_src <= {BANKS{sb_src}};
+    sc_set <= {BANKS{sb_set}};
+    sc_slot <= sb_own_slot;
+    sc_mask <= sb_mask;
   end
 
-  always_ff @(posedge clk) begin
-    if (sc_enter) begin
-      sc_commit <= sb_commit;
-      sc_kind <= sb_kind_next;
-      sc_bank <= sb_bank;
-      sc_line <= sb_line_q;
-      sc_dest <= sb_dest;
-      sc_src <= sb_src;
-      sc_slot <= sb_own_slot;
-      sc_mask <= sb_mask;
-    end
-  end
-
-  assign sc_set = sc_line[7:2];
   assign sc_tag = sc_line[LINE_ADDR_BITS-1:8];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      sc_valid[b] = sc_valid_q && !sc_commit && sc_bank == 2'(b);
+      sc_valid[b] = sc_valid_q && !sc_commit && sc_bank_hot[b];
     end
   end
 
@@ -594,9 +645,6 @@ module vsb_store_unit
   logic sa_way_wait;
   logic sa_wait_held;
   logic sb_wait_held;
-  logic [1:0] hold_bank [4];
-  logic [5:0] hold_set [4];
-  logic [3:0] hold_valid;
 
   assign sa_way_wait = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && !sa_has_free && !sa_full_own;
 
@@ -610,40 +658,50 @@ module vsb_store_unit
     end
   end
 
+  // Build the hold from the stations' registered one-hot bank and set, and
+  // decode only the queue entries here
+  logic [1:0]                q_hold;
+  logic [1:0][BANKS-1:0]     q_bank_hot;
+  logic [1:0][SETS-1:0]      q_set_hot;
+
   always_comb begin
-    hold_valid[0] = q_valid[0] && !q_commit[0] && q_mask[0] != '0;
-    hold_bank[0] = q_line[0][1:0];
-    hold_set[0] = q_line[0][7:2];
-    hold_valid[1] = q_valid[1] && !q_commit[1] && q_mask[1] != '0;
-    hold_bank[1] = q_line[1][1:0];
-    hold_set[1] = q_line[1][7:2];
-    hold_valid[2] = sa_store && !sa_zero;
-    hold_bank[2] = sa_bank;
-    hold_set[2] = sa_set;
-    hold_valid[3] = sb_lookup_q;
-    hold_bank[3] = sb_bank;
-    hold_set[3] = sb_set;
-    drain_hold = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (hold_valid[k]) begin
-        drain_hold[hold_bank[k]][hold_set[k]] = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      q_hold[e] = q_valid[e] && !q_commit[e] && q_mask[e] != '0;
+      q_bank_hot[e] = BANKS'(1) << q_line[e][1:0];
+      q_set_hot[e] = SETS'(1) << q_line[e][7:2];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < SETS; i++) begin
+        logic held;
+        held = sa_store && !sa_zero && sa_bank_hot[b] && sa_set_hot[i];
+        held = held || (sb_lookup_q && sb_bank_hot[b] && sb_set_hot[i]);
+        for (int e = 0; e < 2; e++) begin
+          held = held || (q_hold[e] && q_bank_hot[e][b] && q_set_hot[e][i]);
+        end
+        drain_hold[b][i] = held && !(sa_wait_held && sa_bank_hot[b] && sa_set_hot[i]) && !(sb_wait_held && sb_bank_hot[b] && sb_set_hot[i]);
       end
-    end
-    if (sa_wait_held) begin
-      drain_hold[sa_bank][sa_set] = 1'b0;
-    end
-    if (sb_wait_held) begin
-      drain_hold[sb_bank][sb_set] = 1'b0;
     end
   end
 
   // Overlay the bytes of stores taken before the load, newest last
-  logic [4:0]        ov_hit;
-  logic [4:0][511:0] ov_src_data;
-  logic [4:0][63:0]  ov_src_mask;
-  logic              q_newer;
+  logic [2:0]        ov_hit;
+  logic [2:0][511:0] ov_src_data;
+  logic [2:0][63:0]  ov_src_mask;
+  logic [1:0]        ov_q_hit;
+  logic [1:0][63:0]  ov_q_take;
+  logic [63:0]       ov_q_pick;
 
-  assign q_newer = !head;
+  // Find the queue's bytes per entry; the entry that is not the head is the newer
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      ov_q_hit[e] = q_valid[e] && !q_commit[e] && q_age[e] == 2'd3 && q_line[e] == ld_e3_line;
+      ov_q_take[e] = ov_q_hit[e] ? q_mask[e] : '0;
+    end
+    ov_q_pick = ov_q_take[1] & (~ov_q_take[0] | {64{!head}});
+  end
 
   always_comb begin
     ov_hit[0] = sc_valid_q && !sc_commit && sc_line == ld_e3_line;
@@ -655,21 +713,21 @@ module vsb_store_unit
     ov_hit[2] = sa_valid && !sa_commit && sa_age == 2'd3 && sa_line == ld_e3_line;
     ov_src_data[2] = sa_data;
     ov_src_mask[2] = sa_mask;
-    ov_hit[3] = q_valid[head] && !q_commit[head] && q_age[head] == 2'd3 && q_line[head] == ld_e3_line;
-    ov_src_data[3] = q_data[head];
-    ov_src_mask[3] = q_mask[head];
-    ov_hit[4] = q_valid[q_newer] && !q_commit[q_newer] && q_age[q_newer] == 2'd3 && q_line[q_newer] == ld_e3_line;
-    ov_src_data[4] = q_data[q_newer];
-    ov_src_mask[4] = q_mask[q_newer];
     ov_data = '0;
     ov_mask = '0;
     if (ld_e3_valid) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 3; k++) begin
         for (int i = 0; i < 64; i++) begin
           if (ov_hit[k] && ov_src_mask[k][i]) begin
             ov_data[8*i +: 8] = ov_src_data[k][8*i +: 8];
             ov_mask[i] = 1'b1;
           end
+        end
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (ov_q_take[0][i] || ov_q_take[1][i]) begin
+          ov_data[8*i +: 8] = q_data[ov_q_pick[i]][8*i +: 8];
+          ov_mask[i] = 1'b1;
         end
       end
     end
