@@ -686,3 +686,23 @@ The RTL settled these points that the interface leaves to the design:
   written but never read.
 * The drain skips a set that a store not yet past its lookup will write, so
   a copy on write still finds the older line.
+
+The timing work on the store, allocation and drain paths set these rules of
+the pipeline:
+
+* The store's hash is taken at the port (E1). The head of the store queue
+  checks the write signature a cycle ahead of the signature station and
+  counts an insert in flight when the indices match.
+* The valid and owner flip-flops of a way allocated at the signature, compare
+  or merge station are set at the end of the following cycle. Every lookup
+  sees the way through those stations until then.
+* The write buffer offers one entry a cycle, chosen in the cycle before. The
+  choice stays on the oldest entry and moves when the other entry could
+  retire and the offered one could not. A merge into a retiring entry keeps
+  the entry, so the line is written again.
+* A partial store at the compare station reads the lines and byte-valid words
+  of every valid way whenever their ports are free, and moves on only in a
+  cycle in which its source way was read.
+* The drain's claim yields to any buffered write of its way, and the claimed
+  line is left out of the next search.
+* Stale-request events reach the counters one cycle later.
