@@ -44,6 +44,10 @@ set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *SDFH* *SDFL* *x1p*_
 set_register_policy keep
 set_keep_registers
 
+# Keep each bank whole, so that the OR of the banks' return and drain data stays outside them
+# and every cell of a bank carries the bank's name in the flat netlist
+set_keep_hierarchy vsb_bank
+
 # Read the design
 set channel [open $option(-files)]
 set files {}
@@ -67,7 +71,7 @@ synthesize -effort medium
 
 # Write the netlist and reports
 file mkdir [file dirname $option(-output)] $option(-report_dir)
-write_netlist $option(-output)
+write_netlist -flat -paths $option(-output)
 report_results
 report_cell_usage > $option(-report_dir)/cell_usage.rpt
 report_design_area > $option(-report_dir)/area.rpt

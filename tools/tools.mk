@@ -8,9 +8,10 @@ PIN = taskset -c $(CPUS)
 SYNTH = gatesyn
 SYNTH_RUN = $(PIN) $(SYNTH) tools/synth.tcl -threads $(THREADS) -sdc_dir /opt/signoff
 
-# Place and route: runs a layout script to its end
+# Place and route: runs a layout script to its end, with the router's own options from the hooks
 PNR = laypnr
-PNR_RUN = $(PIN) $(PNR) -threads $(THREADS) -no_splash -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = $(PIN) env FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit
 
 # Simulator: four-state simulation of a file list
 SIM = poppy
