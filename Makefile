@@ -12,21 +12,34 @@ NETLIST = $(BUILD)/synth/vsb.v
 
 FLOW_COMMON = flow/common.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
-.PHONY: synth floorplan place global_route check_floorplan check_floorplan_fault hold_estimate ir_drop image congestion_map clean FORCE
+.PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
+  hold_estimate ir_drop image congestion_map ci-flow signoff-run clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 global_route: $(BUILD)/global_route.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+handoff: $(BUILD)/handoff/vsb.gds
 
 # Record the checksums of a stage's inputs; the stamp is rewritten only when they change
 define stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Run a layout script into its log, and note the stage's time
+define run_layout
+	@start=$$(date +%s); $(LAYOUT_ENV) $(PNR_RUN) $(1) > $(2) 2>&1; status=$$?; \
+	  echo "$(notdir $(basename $(2))) $$(( $$(date +%s) - start )) s$$( [ $$status = 0 ] || echo ', failed')" >> $(BUILD)/stage_times.txt; \
+	  [ $$status = 0 ] || { tail -20 $(2); exit 1; }
 endef
 
 # Synthesis
@@ -37,8 +50,8 @@ $(BUILD)/synth.sum: FORCE
 $(NETLIST): $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
-	$(SYNTH_RUN) -files $(BUILD)/synth/files.f -sdc $(SDC) -output $@ -report_dir $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
-	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@start=$$(date +%s); $(SYNTH_RUN) -files $(BUILD)/synth/files.f -sdc $(SDC) -output $@ -report_dir $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
 
 # Floorplan, macros, pins, power grid and scan flops
@@ -46,7 +59,7 @@ $(BUILD)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
-	$(LAYOUT_ENV) $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
 	@grep "^flow:" $(BUILD)/floorplan.log
 
 # Placement, scan stitching and timing repair
@@ -54,7 +67,7 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) $(PLACE_SCRIPTS))
 
 $(BUILD)/place.odb: $(BUILD)/place.sum
-	$(LAYOUT_ENV) $(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
 	@grep -E "^flow:|^worst slack|^tns|^Design area" $(BUILD)/place.log
 
 # Global route, for congestion
@@ -62,8 +75,69 @@ $(BUILD)/global_route.sum: $(BUILD)/place.odb FORCE
 	$(call stamp,$(BUILD)/place.odb $(SDC) $(FLOW_COMMON) flow/global_route.tcl flow/congestion.tcl)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.sum
-	$(LAYOUT_ENV) $(PNR_RUN) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	$(call run_layout,flow/global_route.tcl,$(BUILD)/global_route.log)
 	@grep -E "^flow:" $(BUILD)/global_route.log
+
+# Band traffic by bus, spread of the units and use of the mouths, on the last global route
+band_report: $(BUILD)/global_route.odb
+	$(LAYOUT_ENV) REPORT_STAGE=global_route $(PNR_RUN) flow/band_report.tcl > $(BUILD)/band_report.log 2>&1 || { tail -20 $(BUILD)/band_report.log; exit 1; }
+	@echo "band_report: wrote $(BUILD)/band_report.txt"
+
+# Clock tree, with setup and hold repair at both corners
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl $(PNR_HOOKS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
+	@grep -E "^flow:|^worst slack|^tns" $(BUILD)/cts.log
+
+# Global and detailed routing, antennas and fill
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl $(PNR_HOOKS))
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_layout,flow/route.tcl,$(BUILD)/route.log)
+	@grep -E "^flow:|^worst slack|^tns" $(BUILD)/route.log
+
+# Final database, DEF, netlist and parasitics
+$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/final.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)
+	@grep -E "^flow:|^worst slack|^tns" $(BUILD)/final.log
+
+# GDS of the routed block, merged from run-time copies of the kit's cell layouts.
+# The platform ships no layout for the fakeram macros, so they stay empty cells.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT = $(BUILD)/kit
+KIT_LEF = asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_64x256.lef fakeram7_64x28.lef fakeregfile_64x64.lef
+KIT_GDS = asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
+	@mkdir -p $(KIT)
+	cp $(addprefix $(PLATFORM)/lef/,$(KIT_LEF)) $(addprefix $(PLATFORM)/gds/,$(KIT_GDS)) $(PLATFORM)/KLayout/asap7.lyt $(KIT)/
+	python3 scripts/merge_gds.py --def $(BUILD)/final.def --lyt $(KIT)/asap7.lyt --lef $(addprefix $(KIT)/,$(KIT_LEF)) \
+	  --gds $(addprefix $(KIT)/,$(KIT_GDS)) --allow-empty '^fake' --out $@
+
+# Hand-off views: GDS, abstract, timing views by corner, netlist, parasitics and constraints by mode.
+# The timing views come from constraints without port drivers, whose delay the model would count into every arc.
+HANDOFF = $(BUILD)/handoff
+
+$(HANDOFF)/vsb.gds: $(BUILD)/final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/vsb_func.sdc > $(HANDOFF)/views.sdc
+	$(LAYOUT_ENV) HANDOFF_CORNER=SS HANDOFF_MODE=func $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/func.log 2>&1 || { tail -20 $(HANDOFF)/func.log; exit 1; }
+	$(LAYOUT_ENV) HANDOFF_CORNER=SS HANDOFF_MODE=shift FLOW_SDC=constraints/vsb_shift.sdc $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/shift.log; exit 1; }
+	for corner in SS FF; do \
+	  $(LAYOUT_ENV) FLOW_SDC=$(HANDOFF)/views.sdc HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_LIBERTY=1 $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF)/liberty_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.spef $(HANDOFF)/vsb.spef
+	cp $(BUILD)/final.gds $@
+	@ls $(HANDOFF)
 
 # Hold at the macro inputs at the fast corner, before the clock tree
 hold_estimate: $(BUILD)/place.odb
@@ -86,16 +160,31 @@ check_floorplan_fault: $(BUILD)/place.odb
 	  echo "check_floorplan_fault: the check passed a turned macro"; exit 1; \
 	else echo "check_floorplan_fault: the check failed as it must"; fi
 
-# Layout picture, drawn three times larger so the cells show, then shrunk
+# Layout picture, drawn four times larger so the cells show, then shrunk to stay under 150 KB
 image: $(BUILD)/place.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$(BUILD)/placement_large.png IMAGE_WIDTH=2700 \
 	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
-	python3 scripts/shrink_png.py $(BUILD)/placement_large.png doc/images/placement.png 3
+	python3 scripts/shrink_png.py $(BUILD)/placement_large.png doc/images/placement.png 4
 
 # Congestion picture of the last global route
 congestion_map: $(BUILD)/global_route.odb
 	python3 scripts/congestion_map.py $(BUILD)/global_route.def $(BUILD)/congestion_map.csv $(BUILD)/congestion.png 2.5
+
+# Flow at full size through detailed routing, the floorplan check, the early sign-off and the flow's own reports.
+# Every step runs, so that one failure does not hide the next, and the target fails if any did.
+ci-flow:
+	@rm -f $(BUILD)/stage_times.txt; status=0; \
+	$(MAKE) route || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	signoff run signoff/vsb.toml --early $(BUILD)/place.def --out build/signoff/early || status=1; \
+	FLOW_BUILD=$(BUILD) CHECK_PENDING=signoff/pending tclsh scripts/check_flow.tcl || status=1; \
+	cat $(BUILD)/stage_times.txt; \
+	exit $$status
+
+# Whole sign-off of the final layout
+signoff-run: $(BUILD)/final.gds
+	signoff run signoff/vsb.toml --out build/signoff/vsb
 
 clean:
 	rm -rf $(BUILD)

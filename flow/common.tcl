@@ -1,14 +1,17 @@
 # Shared set-up of every layout stage
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
 set flow_dir [file normalize [file dirname [info script]]]
 set build_dir $::env(FLOW_BUILD)
 
-# Read the technology and cell views
-proc read_views {{corner ""}} {
+# Read the technology and cell views, at one corner or at several that the session times together
+proc read_views {{corners ""}} {
   global platform_dir slow_corner macro_masters
-  if {$corner eq ""} {
-    set corner $slow_corner
+  if {$corners eq ""} {
+    set corners [list $slow_corner]
   }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
@@ -17,26 +20,46 @@ proc read_views {{corner ""}} {
   foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
   }
-  foreach flavour {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
-    }
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  foreach corner $corners {
+    set files {}
+    foreach flavour {RVT LVT SLVT} {
+      foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      lappend files $platform_dir/lib/NLDM/$macro.lib
+    }
+    foreach file $files {
+      if {$several} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
-# Read the constraints and wire values
+# Read the constraints and wire values; behind the clock tree the clocks are propagated
 proc read_constraints {} {
-  global platform_dir dont_use_cells signal_layers clock_layers
+  global platform_dir dont_use_cells clock_wire_layer
   read_sdc $::env(FLOW_SDC)
 
   # Free the scan enable that the functional constraints hold low, so that the chains' paths are timed and get hold repair
   if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
+
+  # Estimate clock wires on the layer that the tree is routed on, because the platform's value is for M2
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use_cells
 }
 
@@ -44,6 +67,14 @@ proc read_constraints {} {
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Take a share of each layer's tracks away from the global router, to leave room for detailed routing
+proc set_route_adjustments {} {
+  global route_adjustments
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
 }
 
 # Save a stage as database and DEF
@@ -72,3 +103,4 @@ proc macro_role {name} {
   }
   return {}
 }
+

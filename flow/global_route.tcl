@@ -9,6 +9,7 @@ set_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+set_route_adjustments
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
 save_stage global_route
 

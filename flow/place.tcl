@@ -10,9 +10,20 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+source $flow_dir/regions.tcl
+
 # Spread the cells once to find where the flops sit
 global_placement -density $place_density -skip_routability
 source $flow_dir/scan_stitch.tcl
+
+# Release the regions once the banks stand in their columns, so that timing may pull cells across
+# the column edges and repair buffers and the clock tree may go wherever their loads are
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 save_stage place_stitched
 
 # Place again for timing, with the chains in

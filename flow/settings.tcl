@@ -50,5 +50,14 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set place_density 0.68
 set setup_margin 0
-set macro_clock_advance 40
 set hold_buffer_delay 15
+
+# Clock tree and repair
+set macro_clock_advance 40
+set clock_tree_options {}
+set clock_wire_layer M5
+set hold_margin 5
+
+# Routing
+set route_adjustments {}
+set filler_cells {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R}

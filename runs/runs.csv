@@ -16,3 +16,32 @@ grid_pitch_6_trial,rtl_148203_cells,placement,-225.9,-241955.8,,,,52195
 grid_pitch_6_trial,rtl_148203_cells,global_route,-633.2,-3260921.8,-1.5,4516,,52195
 grid_pitch_6,rtl_150322_cells,placement,-240.4,-214071.3,,,,52392
 grid_pitch_6,rtl_150322_cells,global_route,-663.7,-3246137.0,-0.1,11819,,52392
+sig_bits_128,rtl_97767_cells,synthesis,-422.6,,,,,40439.3
+sig_bits_128,rtl_97767_cells,placement,-90.1,-26764.8,,,,44333
+sig_bits_128,rtl_97767_cells,global_route,-616.4,-2235525.7,-2.3,39073,,44333
+sig_bits_128,rtl_97767_cells,clock_tree,-140.8,-120936.7,1.2,,,45194
+regions_by_label,rtl_97767_cells,placement,-338.8,-448319.9,,,,44648
+regions_by_label,rtl_97767_cells,global_route,-1364.4,-5244079.4,-2.3,186218,,44648
+regions_shared_cells_free,rtl_97767_cells,placement,-170.5,-146292.6,,,,44420
+regions_shared_cells_free,rtl_97767_cells,global_route,-1188.6,-5246818.1,-4.3,347064,,44420
+regions_released_early,rtl_97767_cells,placement,-89.2,-61127.8,,,,44434
+regions_released_early,rtl_97767_cells,global_route,-1180.9,-2337169.1,-3.4,81498,,44434
+kept_banks,rtl_101896_cells,synthesis,-762.2,,,,,40798.5
+kept_banks,rtl_101896_cells,placement,-114.8,-91267.5,,,,44380
+kept_banks,rtl_101896_cells,global_route,-522.3,-1529348.4,-4.8,25960,,44380
+kept_banks_regions_held,rtl_101896_cells,placement,-381.8,-887528.9,,,,44693
+kept_banks_regions_held,rtl_101896_cells,global_route,-794.4,-3974885.9,-2.5,11373,,44693
+middle_stripe_34um_trial,rtl_101896_cells,placement,-335.5,-880753.1,,,,44741
+middle_stripe_34um_trial,rtl_101896_cells,global_route,-805.9,-4627356.1,-3.0,4222,,44741
+kept_banks_regions_released,rtl_101896_cells,placement,-348.3,-786028.5,,,,44651
+kept_banks_regions_released,rtl_101896_cells,global_route,-845.7,-3827212.3,-2.2,3965,,44651
+kept_banks_regions_released,rtl_101896_cells,clock_tree,-343.2,-1033276.6,2.4,,,45245
+pin_halos,rtl_101896_cells,placement,-358.3,-918525.8,,,,44831
+pin_halos,rtl_101896_cells,global_route,-873.0,-3864065.9,-3.0,5992,,44831
+chained_buses,rtl_101394_cells,synthesis,-1401.4,,,,,41146.7
+chained_buses,rtl_101394_cells,placement,-187.3,-238994.8,,,,45265
+chained_buses,rtl_101394_cells,global_route,-850.0,-2312293.0,-2.4,3122,,45265
+chained_buses_no_regions,rtl_101394_cells,placement,-82.7,-78342.0,,,,44953
+chained_buses_no_regions,rtl_101394_cells,global_route,-637.6,-3138599.0,-3.0,14922,,44953
+chained_buses,rtl_101394_cells,clock_tree,-180.3,-320067.7,1.4,,,45896
+chained_buses,rtl_101394_cells,route_global,,,,5657,,45896

@@ -1,0 +1,66 @@
+# Global and detailed routing, antennas and fill
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views [list $slow_corner $fast_corner]
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+# Route globally; overflow stops the stage, since detailed routing would not close it
+set_route_adjustments
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Repair timing on the global routes and update the routes of what changed
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+save_stage route_global
+
+# Route in detail and count the markers that remain
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $build_dir/route_drc.rpt]} {
+  set channel [open $build_dir/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "flow: $markers routing violations"
+
+# Check antennas. The technology LEF has no antenna rules, so there is nothing to repair with diodes.
+set antenna_violations [check_antennas]
+puts "flow: $antenna_violations antenna violations"
+
+# Fill the rows and join the new cells' supply pins
+filler_placement $filler_cells
+global_connect
+check_placement
+save_stage route
+
+# Count unrouted nets and time the routed wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "flow: $unrouted unrouted nets"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
