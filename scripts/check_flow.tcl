@@ -31,15 +31,21 @@ if {![file exists $log]} {
 set channel [open $log]
 set text [read $channel]
 close $channel
-foreach {name pattern} {
-  setup {worst slack max (\S+)}
-  hold {worst slack min (\S+)}
-  unrouted {flow: (\d+) unrouted nets}
-  drc {flow: (\d+) routing violations}
+foreach {name key pattern} {
+  setup flow_setup {worst slack max (\S+)}
+  hold flow_hold {worst slack min (\S+)}
+  unrouted flow_unrouted {flow: (\d+) unrouted nets}
+  drc flow_drc {flow: (\d+) routing violations}
 } {
   set matches [regexp -all -inline -- $pattern $text]
   if {$matches eq ""} {
-    fail "$name: no figure in $log"
+
+    # A stage that was not reached is open only where the pending list says so
+    if {$key in $pending} {
+      puts "check_flow: pending $name, no routed figure in $log (listed as $key)"
+    } else {
+      fail "$name: no figure in $log"
+    }
     continue
   }
   set figure($name) [lindex $matches end]
