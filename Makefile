@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 include tests/test.mk
+include tools/equiv.mk
+include tests/scan_shift/scan_shift.mk
 
 .DEFAULT_GOAL := place
 
