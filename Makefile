@@ -4,6 +4,7 @@ include tools/tools.mk
 include tests/test.mk
 include tools/equiv.mk
 include tests/scan_shift/scan_shift.mk
+include tests/four_state.mk
 
 .DEFAULT_GOAL := place
 

@@ -1257,6 +1257,7 @@ module vsb_tb;
   // Resets alone in mid-traffic
   task automatic test_reset();
     int start;
+    int errors_seen;
     bit [7:0] old_tag;
     bit [15:0] value;
     bit [SEED_BITS-1:0] seeds_after;
@@ -1362,6 +1363,39 @@ module vsb_tb;
     store_feed = 0;
     wait_stores_done();
     commit_and_drain();
+
+    // Step the reset across the hand-over of the request, so that some fall while the node waits for the core
+    step("reset: core reset racing a ring read");
+    errors_seen = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      bit [15:0] data;
+      bit error;
+      fork
+        ring_access(0, 8'h53, 16'h0, data, error);
+        begin
+          repeat (2) @(posedge ring_clk);
+          #(1.1 * delay);
+          rst_n = 1'b0;
+          core_epoch = '0;
+          restart_at = -1;
+          cm_returns.delete();
+          dr_returns.delete();
+        end
+      join
+      if (!error && data != 16'(SIG_BITS))
+        model.fail($sformatf("ring read of 53 racing a core reset: %04x without the error flag", data));
+      errors_seen += error;
+      wait_cycles(6);
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      rst_n = 1'b1;
+      wait_cycles(12);
+      if (!model.alive || model.in_reset)
+        model.fail("block did not report the end of reset");
+    end
+    $display("reset: %0d of 16 ring reads racing the reset answered with the error flag", errors_seen);
+    ring_expect(8'h53, 16'(SIG_BITS));
+    ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
     quiesce();
     check_status();
     check_counters();
@@ -1439,6 +1473,20 @@ module vsb_tb;
     push_store(line_addr(26'hB03, 7, 2), '1);
     push_load(line_addr(26'hB03, 7, 2), '1, cycle_count + 4);
     wait_aborts(aborts_before + 1);
+    wait_cycles(20);
+
+    // An all-zero store puts the third line in the write signature, so the overflow is found at the tag compare
+    step("abort: overflow of a set found at the tag compare");
+    aborts_before = aborts_seen;
+    push_store(line_addr(26'hB06, 8, 1), '0);
+    push_store(line_addr(26'hB04, 8, 1), '1);
+    push_store(line_addr(26'hB05, 8, 1), '1);
+    wait_stores_done();
+    wait_cycles(12);
+    push_store(line_addr(26'hB06, 8, 1), '1);
+    wait_aborts(aborts_before + 1);
+    if (last_abort_cause != ABORT_OVERFLOW)
+      model.fail($sformatf("abort with cause %0d for an overflow found at the tag compare", last_abort_cause));
     wait_cycles(20);
 
     step("abort: two aborts in consecutive cycles");
@@ -1537,6 +1585,31 @@ module vsb_tb;
     set_result(tag0, success, 1);
     release_result(tag0);
     wait_older_gone();
+  endtask
+
+  // A commit request that runs out of credits after each of its flits and waits one to three cycles
+  task automatic credit_stall_case();
+    int start;
+    for (int left = 1; left <= 2 * SIG_FLITS; left++) begin
+      fill(26'hEA0 + 26'(left), 6, 8 * left);
+      wait_stores_done();
+      wait_cycles(30);
+      cm_hold = 1;
+      for (int i = 0; i < COMMIT_CREDITS - left; i++)
+        push_signature(8'hb0 + 8'(i), quiet_signature());
+      wait_snoops_done();
+      wait_cycles(12);
+      push_commit();
+      wait_stores_done();
+      start = cycle_count;
+      while (!(model.packet_left != 0 && model.packet_index == left - 1) && cycle_count - start < 200)
+        @(cycle_done);
+      if (model.packet_left == 0)
+        model.fail($sformatf("bench: commit request did not stop after %0d flits", left));
+      wait_cycles(1 + left % 3);
+      cm_hold = 0;
+      wait_older_gone();
+    end
   endtask
 
   // Recalls, restarts and tag reuse
@@ -1643,6 +1716,10 @@ module vsb_tb;
 
     stale_result_case(0);
     stale_result_case(1);
+
+    step("recall: commit request stalled for credits after each flit");
+    load_feed = 0;
+    credit_stall_case();
     quiesce();
     check_counters();
   endtask
@@ -1720,6 +1797,109 @@ module vsb_tb;
     end
     wait_cycles(12);
     commit_and_drain();
+  endtask
+
+  // Every set and way of every bank drains, and the older chunk frees beside a full running chunk
+  task automatic full_write_set_case();
+    bit [7:0] tag;
+    step("pipeline: every set and way of every bank drains");
+    for (int i = 0; i < BANKS * SETS * WAYS; i++)
+      push_store(line_addr(26'h1b00 + 26'(i / (BANKS * SETS)), (i / BANKS) % SETS, i % BANKS), '1);
+    wait_stores_done();
+    for (int i = 0; i < BANKS * SETS * WAYS; i += 7)
+      push_load(line_addr(26'h1b00 + 26'(i / (BANKS * SETS)), (i / BANKS) % SETS, i % BANKS), random_mask());
+    wait_cycles(20);
+    commit_and_drain();
+
+    // Twice, with an empty chunk between, so that the older chunk sits in each slot once
+    for (int pass = 0; pass < 2; pass++) begin
+      step($sformatf("pipeline: older chunk frees while the running chunk holds every other way (pass %0d)", pass));
+      for (int b = 0; b < BANKS; b++)
+        push_store(line_addr(26'h1c00, 0, b), '1);
+      commit_held(tag);
+      for (int i = 0; i < BANKS * SETS * WAYS; i++)
+        if (i >= BANKS)
+          push_store(line_addr(26'h1c01 + 26'(i / (BANKS * SETS)), (i / BANKS) % SETS, i % BANKS), '1);
+      wait_stores_done();
+      wait_cycles(12);
+      release_result(tag);
+      wait_older_gone();
+      wait_cycles(4);
+      commit_and_drain();
+      if (pass == 0)
+        commit_and_drain();
+    end
+  endtask
+
+  // A partial store right behind or a few stores behind the store that allocated its line, on every set of every bank
+  task automatic station_sweep_case();
+    for (int pass = 0; pass < 4; pass++) begin
+      bit [25:0] tag;
+      int gap;
+      tag = 26'h1e00 + 26'(pass);
+      gap = 1 + pass / 2;
+      if (gap == 1)
+        step($sformatf("pipeline: partial store right behind each allocation, every set of every bank (pass %0d)", pass));
+      else
+        step($sformatf("pipeline: partial store a few stores behind each allocation, every set of every bank (pass %0d)", pass));
+      for (int i = 0; i < BANKS * SETS + gap - 1; i++) begin
+        if (i < BANKS * SETS)
+          push_store(line_addr(tag, i / BANKS, i % BANKS), '1);
+        if (i >= gap - 1)
+          push_store(line_addr(tag, (i - gap + 1) / BANKS, (i - gap + 1) % BANKS), 64'h00ff_0000_ff00_00f0);
+      end
+      wait_stores_done();
+      for (int i = 0; i < BANKS * SETS; i += 3)
+        push_load(line_addr(tag, i / BANKS, i % BANKS), '1);
+      wait_cycles(20);
+      commit_and_drain();
+    end
+  endtask
+
+  // Copy on write with a load one to five cycles behind the copying store, on every bank and in both slots
+  task automatic copy_load_case();
+    bit [7:0] tag;
+    bit [ADDR_BITS-1:0] line;
+    for (int pass = 0; pass < 2; pass++) begin
+      step($sformatf("pipeline: copy on write with a load right behind, every bank (pass %0d)", pass));
+      for (int i = 0; i < 20; i++)
+        push_store(line_addr(26'h1f00 + 26'(pass), 44 + i / BANKS, i % BANKS), 64'h0000_ffff_0000_ffff);
+      commit_held(tag);
+      for (int i = 0; i < 20; i++) begin
+        line = line_addr(26'h1f00 + 26'(pass), 44 + i / BANKS, i % BANKS);
+        push_store(line, 64'h00ff_00ff_00ff_00ff);
+        wait_cycles(1 + i / BANKS);
+        push_load(line, '1);
+        wait_stores_done();
+        wait_cycles(8);
+      end
+      release_result(tag);
+      wait_older_gone();
+      commit_and_drain();
+      if (pass == 0)
+        commit_and_drain();
+    end
+  endtask
+
+  // A line snoop confirms a tag that still waits in the write buffer behind a load stream
+  task automatic buffered_tag_snoop_case();
+    bit [ADDR_BITS-1:0] line;
+    int aborts_before;
+    for (int k = 0; k < 4; k++) begin
+      line = line_addr(26'h1d00 + 26'(k), 4 * k + 2, 3);
+      stream_addr = line_addr(26'h1d10 + 26'(k), 4 * k + 2, 3);
+      push_store(line, '1);
+      wait_cycles(1 + k);
+      load_feed = 6;
+      wait_stores_done();
+      wait_cycles(STORE_SETTLE + 6);
+      aborts_before = aborts_seen;
+      push_line_snoop(line);
+      wait_aborts(aborts_before + 1, 100);
+      $display("pipeline: snoop of a buffered line aborted with cause %0d", last_abort_cause);
+      load_feed = 0;
+      wait_cycles(20);
+    end
   endtask
 
   // Pipeline hazards
@@ -1919,6 +2099,14 @@ module vsb_tb;
     wait_stores_done();
     wait_cycles(12);
     commit_and_drain();
+
+    step("pipeline: line snoop of a line whose tag waits in the write buffer");
+    buffered_tag_snoop_case();
+    commit_and_drain();
+
+    full_write_set_case();
+    station_sweep_case();
+    copy_load_case();
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
     step("pipeline: new lines on bank 0 with loads on bank 1 and snoops on bank 2");
