@@ -45,3 +45,7 @@ chained_buses_no_regions,rtl_101394_cells,placement,-82.7,-78342.0,,,,44953
 chained_buses_no_regions,rtl_101394_cells,global_route,-637.6,-3138599.0,-3.0,14922,,44953
 chained_buses,rtl_101394_cells,clock_tree,-180.3,-320067.7,1.4,,,45896
 chained_buses,rtl_101394_cells,route_global,,,,5657,,45896
+store_paths_shortened,rtl_108258_cells,synthesis,-272.7,,,,,
+store_paths_shortened,rtl_108258_cells,placement,-63.7,-3588.2,,,,45332
+store_paths_shortened,rtl_108258_cells,clock_tree,-132.1,-10303.4,1.05,,,
+store_paths_shortened,rtl_108258_cells,global_route,,,,10122,,
