@@ -38,7 +38,8 @@ foreach macro {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
 }
 
 # Bar flops that have no scan twin, latches and scan cells
-set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *SDFH* *SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Bar the full and half adders too: as XOR3 cells in the hashes they took 70 to 85 ps a level
+set_dont_use {*FAx1* *HAxp5* *DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *SDFH* *SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Keep every register and its name
 set_register_policy keep
