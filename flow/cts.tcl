@@ -144,6 +144,7 @@ report_clock_skew
 report_clock_latency -clock clk
 
 # Repair setup at the slow corner, then hold at both corners
+eval $repair_setup_config
 repair_timing -setup -setup_margin $setup_margin
 foreach inst [$block getInsts] {
   set before([$inst getName]) 1

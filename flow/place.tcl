@@ -38,6 +38,7 @@ save_stage place_repaired
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
+eval $repair_setup_config
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -50,6 +50,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set place_density 0.68
 set setup_margin 0
+
+# Extra settings of setup repair, given by the tool hooks
+set repair_setup_config {}
 set hold_buffer_delay 15
 
 # Clock tree and repair
