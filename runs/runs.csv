@@ -49,3 +49,7 @@ store_paths_shortened,rtl_108258_cells,synthesis,-272.7,,,,,
 store_paths_shortened,rtl_108258_cells,placement,-63.7,-3588.2,,,,45332
 store_paths_shortened,rtl_108258_cells,clock_tree,-132.1,-10303.4,1.05,,,
 store_paths_shortened,rtl_108258_cells,global_route,,,,10122,,
+adders_barred,rtl_108258_cells,placement,-54.0,-2396.6,,,,45345
+adders_barred_repair_area,rtl_108258_cells,placement,36.8,0.0,,,,45528
+adders_barred_repair_area,rtl_108258_cells,clock_tree,-131.2,-227.0,1.16,,,
+adders_barred_repair_area,rtl_108258_cells,global_route,,,,6961,,
