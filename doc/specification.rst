@@ -538,8 +538,9 @@ Band
 ~~~~
 
 The band between the rows (about 84 um high) holds three stripes. Along each
-macro row runs that way's bank logic. The way's return bus runs west over its
-row on M6, which the macros leave free above M4. The middle stripe holds the
+macro row runs that way's bank logic. The return bus runs west through the
+banks, one 512-bit bus that each bank joins with the answer of its hit way, so
+that the two ways' data never both cross a column edge. The middle stripe holds the
 four hash-bank blocks, the hash units and seeds near the center, and the chunk
 control. The west end holds the store, load and abort port registers and the
 load return and output registers, and the east end holds the snoop, commit and
@@ -581,11 +582,11 @@ Power grid
 The grid has rails on M1 and M2, straps on M8 and M9, and via stacks between
 them that also reach the macros' M4 supply pins. Over the macro rows the
 stacks are single-cut and on track, at a few points near each macro's back
-edge. Wide landing pads on M6 would take the tracks that the return buses
-need. A row is 46.8 / 0.064 = 731 M6 tracks high. The single-cut stacks leave
-about 670 of them free for the way's 512-bit bus, a spare of 158, where wide
-pads left 426 to 487, too few for the bus. The global route with the grid in
-gives the real M6 use over the rows (see runs/).
+edge. Wide landing pads on M6 would take the tracks that the band's
+east-west buses spill onto over the rows. A row is 46.8 / 0.064 = 731 M6 tracks
+high. The single-cut stacks leave about 670 of them free, where wide pads left
+426 to 487. The global route with the grid in gives the real M6 use over the
+rows (see runs/).
 
 Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.70 V
 supply. The macros' share uses 2.0 mW per 64x256, 0.4 mW per 64x28 and 0.6 mW

@@ -366,7 +366,7 @@ module vsb
   logic [SETS-1:0]             ld_e1_set_hot;
   logic [TAG_BITS-1:0]         ld_e1_tag;
   logic                        ld_e1_slot;
-  logic [BANKS:0][WAYS-1:0][511:0] ret_data;
+  logic [BANKS:0][511:0]       ret_data;
   logic [BANKS:0][63:0]        ret_valid;
 
   logic [BANKS-1:0]            sa_here;
@@ -430,7 +430,7 @@ module vsb
   logic [BANKS-1:0][1:0]       bank_has_lines;
   logic [1:0]                  has_lines;
 
-  // Chain the return buses from bank 3 west and the drain bus from bank 0 east
+  // Chain the return bus from bank 3 west and the drain bus from bank 0 east
   assign ret_data[BANKS] = '0;
   assign ret_valid[BANKS] = '0;
   assign drain_line[0] = '0;

@@ -14,8 +14,8 @@ module vsb_bank
   input  logic [TAG_BITS-1:0]  ld_e1_tag,
   input  logic                 ld_e1_slot,
   input  logic                 ld_sig_hit,
-  input  logic [WAYS-1:0][511:0] ret_data_in,
-  output logic [WAYS-1:0][511:0] ret_data_out,
+  input  logic [511:0]         ret_data_in,
+  output logic [511:0]         ret_data_out,
   input  logic [63:0]          ret_valid_in,
   output logic [63:0]          ret_valid_out,
 
@@ -612,21 +612,16 @@ module vsb_bank
     ld3_fwd_idx <= fwd_idx[ld_way];
   end
 
-  // Add this bank's answer to the return bus of the hit way, which runs west over
-  // that way's macro row and takes each bank's answer on its way past
-  logic [63:0] ret_bytes;
+  // Add this bank's answer to the return bus, which runs west through the banks and
+  // takes each bank's answer on its way past. Both ways join it here, so that a
+  // single 512-bit bus crosses each column edge of the band.
+  logic [63:0]  ret_bytes;
+  logic [511:0] ret_line;
 
   assign ret_bytes = ld3_fwd ? ((ld3_bv & ~wb_bv_mask[ld3_fwd_idx]) | (wb_bv_data[ld3_fwd_idx] & wb_bv_mask[ld3_fwd_idx])) : ld3_bv;
   assign ret_valid_out = ret_valid_in | (ld3_hit ? ret_bytes : '0);
-
-  for (genvar w = 0; w < WAYS; w++) begin : g_return
-    logic         answer;
-    logic [511:0] line;
-
-    assign answer = ld3_hit && ld3_way == 1'(w);
-    assign line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[w];
-    assign ret_data_out[w] = ret_data_in[w] | (answer ? line : '0);
-  end
+  assign ret_line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[ld3_way];
+  assign ret_data_out = ret_data_in | (ld3_hit ? ret_line : '0);
 
   // Tag macro ports
   always_comb begin

@@ -43,7 +43,7 @@ module vsb_load_unit
   input  logic [63:0]                               ov_mask,
 
   // Return bus from the banks
-  input  logic [WAYS-1:0][511:0]                    ret_data,
+  input  logic [511:0]                              ret_data,
   input  logic [63:0]                               ret_valid
 );
 
@@ -160,7 +160,7 @@ module vsb_load_unit
   always_ff @(posedge e4_clk) begin
     e4_slot <= e3_slot;
     e4_mask <= e3_mask;
-    e4_ret_data <= ret_data[0] | ret_data[1];
+    e4_ret_data <= ret_data;
     e4_ret_valid <= ret_valid;
     e4_ov_data <= ov_data;
     e4_ov_mask <= ov_mask;
