@@ -4,9 +4,9 @@ SIGNOFF_CONFIG = signoff/vsb.toml
 
 .PHONY: test test-quick model unit
 
-# Run the function checks of the sign-off command: lock, design, bench and mutants
+# Run the function checks of the sign-off command: lock, design, bench, coverage and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Run the same without mutants, while working
 test-quick:
