@@ -2239,6 +2239,154 @@ module vsb_tb;
     check_counters();
   endtask
 
+  // Corner cases of the bank's write buffer and drain
+  localparam int DRAIN_SLACK = 4;
+
+  // Release a held success and check that the drain sends one line per cycle
+  task automatic timed_drain(bit [7:0] tag, string what);
+    int drains0;
+    int lines;
+    int cycles;
+    drains0 = drains_seen;
+    first_drain = -1;
+    release_result(tag);
+    wait_older_gone();
+    lines = drains_seen - drains0;
+    cycles = last_drain - first_drain + 1;
+    $display("corners: %s: %0d lines drained in %0d cycles", what, lines, cycles);
+    if (first_drain < 0 || lines == 0)
+      model.fail($sformatf("bench: no line drained (%s)", what));
+    else if (cycles > lines + DRAIN_SLACK)
+      model.fail($sformatf("drain of %0d lines took %0d cycles with its ports free (%s)", lines, cycles, what));
+  endtask
+
+  // A partial store that merges into the second buffer entry while its line's tag write is pending
+  task automatic merge_tag_case();
+    bit [25:0] tag;
+    bit [ADDR_BITS-1:0] first;
+    bit [ADDR_BITS-1:0] line;
+    int bank;
+    int gap;
+    int base;
+    for (int k = 0; k < 24; k++) begin
+      // Tags of all ones but one bit, so that a tag bit lost in the merge turns later loads into misses
+      bank = k % BANKS;
+      gap = (k / BANKS) % 3;
+      tag = 26'h3ff_ffff ^ (26'h1 << (k % 26));
+      first = line_addr(tag, 2 * k, bank);
+      line = line_addr(tag, 2 * k + 1, bank);
+
+      // Take way 0 of the first set, so that the first new line goes to way 1 and leaves way 0's port to the merge
+      push_store(line_addr(26'h0a0_0000 + 26'(k), 2 * k, bank), '1);
+      wait_stores_done();
+      wait_cycles(12);
+
+      // Store two new lines on one bank, then merge a partial store into the second
+      base = cycle_count + 4;
+      push_store(first, '1, base);
+      push_store(line, 64'h0000_0000_ffff_00ff, base + 1);
+      push_store(line, 64'h00ff_ff00_0000_ff00, base + 2 + gap);
+      push_load(line, '1, base + 7 + gap);
+      wait_stores_done();
+
+      // Load both lines once their tags are in the macros
+      wait_cycles(16);
+      push_load(line, '1);
+      push_load(first, '1);
+      wait_cycles(8);
+    end
+    commit_and_drain();
+  endtask
+
+  // Drain of bank 2 behind a store to bank 2 that allocated a line and left the pipeline idle
+  task automatic idle_store_drain_case();
+    bit [7:0] tag;
+
+    // Fill bank 2 and hold the chunk's result
+    for (int s = 0; s < SETS; s++)
+      push_store(line_addr(26'h240_0000, s, 2), '1);
+    commit_held(tag);
+
+    // Allocate one line of the running chunk on the same bank
+    push_store(line_addr(26'h241_0000, 7, 2), '1);
+    wait_stores_done();
+    wait_cycles(12);
+    timed_drain(tag, "bank 2 behind an allocating store to bank 2");
+  endtask
+
+  // Drain of bank 1 while all-zero stores to a line of the write signature arrive on bank 1
+  task automatic zero_store_drain_case();
+    bit [7:0] tag;
+    bit [ADDR_BITS-1:0] line;
+
+    // Fill bank 1 and hold the chunk's result
+    for (int s = 0; s < SETS; s++)
+      push_store(line_addr(26'h250_0000, s, 1), '1);
+    commit_held(tag);
+
+    // Put one line of bank 1 in the running chunk's write signature
+    line = line_addr(26'h251_0000, 9, 1);
+    push_store(line, '0);
+    wait_stores_done();
+    wait_cycles(12);
+
+    // Send all-zero stores to it, one per cycle, across the whole drain
+    for (int i = 0; i < 240; i++)
+      push_store(line, '0);
+    wait_cycles(6);
+    timed_drain(tag, "bank 1 beside all-zero stores to bank 1");
+    wait_stores_done();
+    wait_cycles(12);
+  endtask
+
+  // Drain of way 1 of bank 0 while new lines of the running chunk are written to way 0
+  task automatic other_way_drain_case();
+    bit [7:0] tag;
+
+    // Hold way 0 with an older chunk, so that the next chunk's lines go to way 1
+    for (int s = 0; s < 32; s++)
+      push_store(line_addr(26'h260_0000, s, 0), '1);
+    commit_held(tag);
+    for (int s = 0; s < 32; s++)
+      push_store(line_addr(26'h261_0000, s, 0), '1);
+    wait_stores_done();
+    wait_cycles(12);
+    release_result(tag);
+    wait_older_gone();
+    commit_held(tag);
+
+    // Write new lines to way 0 of every set while way 1 drains
+    for (int s = 32; s < SETS; s++)
+      push_store(line_addr(26'h262_0000, s, 0), '1);
+    for (int s = 0; s < 32; s++)
+      push_store(line_addr(26'h263_0000, s, 0), '1);
+    wait_cycles(4);
+    timed_drain(tag, "way 1 of bank 0 beside writes to way 0");
+    wait_stores_done();
+    wait_cycles(12);
+  endtask
+
+  task automatic test_corners();
+    step("corners: partial store merged into the second buffer entry before its tag write, every bank");
+    merge_tag_case();
+
+    step("corners: drain of one bank with the store pipeline idle behind a store to that bank");
+    idle_store_drain_case();
+    commit_and_drain();
+
+    step("corners: drain of one bank beside all-zero stores to that bank");
+    zero_store_drain_case();
+    commit_and_drain();
+
+    step("corners: drain of one way beside new lines written to the other way");
+    other_way_drain_case();
+    commit_and_drain();
+
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
   // Random traffic on a small pool of lines
   task automatic pool_setup();
     pool.delete();
@@ -2293,6 +2441,7 @@ module vsb_tb;
       "recall": test_recall();
       "pipeline": test_pipeline();
       "ring": test_ring();
+      "corners": test_corners();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
