@@ -99,7 +99,6 @@ module vsb_regs
   // Copy the shadow set once both slots are free
   logic copy_command;
   logic copy_now;
-  logic active_clk;
 
   assign copy_command = write_access && is_command && reg_req_wdata[0];
   assign copy_now = (copy_pending || copy_command) && slots_free;
@@ -112,15 +111,25 @@ module vsb_regs
     end
   end
 
-  vsb_icg u_active_gate (
-    .clk         (clk),
-    .enable      (copy_now),
-    .test_enable (scan_en),
-    .gated_clk   (active_clk)
-  );
+  // Gate the active seeds in groups of 64 bits, so that each gate is clocked beside its
+  // own registers and late enough for the copy, which waits on this cycle's loads and stores
+  localparam int SEED_GROUPS = (SEED_BITS + 63) / 64;
 
-  always_ff @(posedge active_clk) begin
-    active_seeds <= shadow_seeds;
+  for (genvar g = 0; g < SEED_GROUPS; g++) begin : g_active
+    localparam int LOW = 64 * g;
+    localparam int WIDTH = (SEED_BITS - LOW < 64) ? SEED_BITS - LOW : 64;
+    logic active_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (copy_now),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
+      active_seeds[LOW +: WIDTH] <= shadow_seeds[LOW +: WIDTH];
+    end
   end
 
   // Core number

@@ -430,8 +430,24 @@ module vsb_store_unit
     .gated_clk   (sa_clk)
   );
 
+  // Gate the data in groups of 64 bits, so that each gate is clocked beside its own
+  // registers and late enough for its enable, which comes from the compare station
+  for (genvar g = 0; g < 8; g++) begin : g_sa_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sa_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sa_data[64*g +: 64] <= q_data[head][64*g +: 64];
+    end
+  end
+
   always_ff @(posedge sa_clk) begin
-    sa_data <= q_data[head];
     sa_commit <= q_commit[head];
     sa_own_slot <= q_slot[head];
     sa_line <= q_line[head];
@@ -564,8 +580,22 @@ module vsb_store_unit
     .gated_clk   (sb_clk)
   );
 
+  for (genvar g = 0; g < 8; g++) begin : g_sb_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sb_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sb_data[64*g +: 64] <= sa_data[64*g +: 64];
+    end
+  end
+
   always_ff @(posedge sb_clk) begin
-    sb_data <= sa_data;
     sb_commit <= sa_commit;
     sb_is_alloc <= sa_go_alloc;
     sb_own_slot <= sa_own_slot;
@@ -610,8 +640,22 @@ module vsb_store_unit
     .gated_clk   (sc_clk)
   );
 
+  for (genvar g = 0; g < 8; g++) begin : g_sc_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sc_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sc_data[64*g +: 64] <= sb_data[64*g +: 64];
+    end
+  end
+
   always_ff @(posedge sc_clk) begin
-    sc_data <= sb_data;
     sc_commit <= sb_commit;
     sc_kind <= sb_kind_next;
     sc_bank <= sb_bank;
