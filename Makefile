@@ -5,6 +5,7 @@ include tests/test.mk
 include tools/equiv.mk
 include tests/scan_shift/scan_shift.mk
 include tests/four_state.mk
+include tests/targets.mk
 
 .DEFAULT_GOAL := place
 
@@ -19,7 +20,7 @@ PLACE_SCRIPTS = flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
 .PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
-  hold_estimate ir_drop image congestion_map ci-flow signoff-run clean FORCE
+  clock_report hold_estimate ir_drop image layout_image congestion_map ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -88,7 +89,7 @@ band_report: $(BUILD)/global_route.odb
 
 # Clock tree, with setup and hold repair at both corners
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl $(PNR_HOOKS))
+	$(call stamp,$(BUILD)/place.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl $(PNR_HOOKS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
@@ -142,6 +143,17 @@ $(HANDOFF)/vsb.gds: $(BUILD)/final.gds flow/handoff.tcl
 	cp $(BUILD)/final.gds $@
 	@ls $(HANDOFF)
 
+# Clock tree figures over all registers at every corner: insertion, skew, slew and the macros' lead
+CLOCK_STAGE ?= cts
+clock_report: $(BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/clock
+	@for corner in TT SS FF; do \
+	  $(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/clock/$(CLOCK_STAGE)_$$corner.txt \
+	    $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/clock/$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/clock/$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(BUILD)/clock/$(CLOCK_STAGE)_$$corner.txt; \
+	done
+
 # Hold at the macro inputs at the fast corner, before the clock tree
 hold_estimate: $(BUILD)/place.odb
 	$(LAYOUT_ENV) $(PNR_RUN) flow/hold_estimate.tcl > $(BUILD)/hold_estimate.log 2>&1 || { tail -20 $(BUILD)/hold_estimate.log; exit 1; }
@@ -170,24 +182,36 @@ image: $(BUILD)/place.odb
 	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 	python3 scripts/shrink_png.py $(BUILD)/placement_large.png doc/images/placement.png 4
 
+# Picture of the routed layout, from the final DEF
+layout_image: $(BUILD)/final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_large.png IMAGE_WIDTH=2700 \
+	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
+	python3 scripts/shrink_png.py $(BUILD)/layout_large.png doc/images/layout.png 4
+
 # Congestion picture of the last global route
 congestion_map: $(BUILD)/global_route.odb
 	python3 scripts/congestion_map.py $(BUILD)/global_route.def $(BUILD)/congestion_map.csv $(BUILD)/congestion.png 2.5
 
-# Flow at full size through detailed routing, the floorplan check, the early sign-off and the flow's own reports.
+# Flow at full size through detailed routing to the final netlist, the floorplan check, the early sign-off and the
+# routed-figure check.
 # Every step runs, so that one failure does not hide the next, and the target fails if any did.
 ci-flow:
 	@rm -f $(BUILD)/stage_times.txt; status=0; \
-	$(MAKE) route || echo "ci-flow: the route stage stopped, its figures are judged below"; \
+	$(MAKE) final || echo "ci-flow: the flow stopped before the final database, its figures are judged below"; \
 	$(MAKE) check_floorplan || status=1; \
 	signoff run signoff/vsb.toml --early $(BUILD)/place.def --out build/signoff/early || status=1; \
 	FLOW_BUILD=$(BUILD) CHECK_PENDING=signoff/pending tclsh scripts/check_flow.tcl || status=1; \
 	cat $(BUILD)/stage_times.txt; \
 	exit $$status
 
-# Whole sign-off of the final layout
-signoff-run: $(BUILD)/final.gds
-	signoff run signoff/vsb.toml --out build/signoff/vsb
+# Every result from the checkout to GDS and the hand-off views, the whole sign-off run, and the
+# project's own scripts for the targets that sign-off does not measure. Both parts always run.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/vsb.toml --out build/signoff/vsb || status=1; \
+	$(MAKE) targets TARGETS_BENCH_LOG=build/signoff/vsb/bench/run.test=workload.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

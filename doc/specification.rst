@@ -485,6 +485,8 @@ runs at 100 MHz on both clocks. The macros are not in the chains.
 Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on
 ``scan_en``, so gated registers shift. They gate each hash-bank block's slot
 arrays, the wide pipeline registers, the write buffers and the seed registers.
+The store stations' data and the active seeds have one gate for each 64 bits,
+so that the tree can clock each gate beside its own registers.
 
 Floorplan
 ---------

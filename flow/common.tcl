@@ -104,3 +104,13 @@ proc macro_role {name} {
   return {}
 }
 
+# Tell the first stage of a synchronizer by its name
+proc first_stage {name} {
+  global sync_first_stages
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

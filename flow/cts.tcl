@@ -143,6 +143,9 @@ puts [format "flow: %d port registers, clock at %.1f ps on average, from %.1f to
 report_clock_skew
 report_clock_latency -clock clk
 
+# Reorder the scan chains along the built tree, ahead of hold repair
+source $flow_dir/scan_reorder.tcl
+
 # Repair setup at the slow corner, then hold at both corners
 eval $repair_setup_config
 repair_timing -setup -setup_margin $setup_margin

@@ -61,17 +61,6 @@ proc strip_order {flops} {
   return [concat $up $down]
 }
 
-# Tell the first stage of a synchronizer by its name
-proc first_stage {name} {
-  global sync_first_stages
-  foreach pattern $sync_first_stages {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Cut the core domain into strips of equal count from west to east
 set chains {}
 set core_flops [lsort -integer -index 1 $domain(clk)]
