@@ -207,9 +207,11 @@ ci-flow:
 
 # Every result from the checkout to GDS and the hand-off views, the whole sign-off run, and the
 # project's own scripts for the targets that sign-off does not measure. Both parts always run.
+# Four cores keep the whole run within the machine's memory at this size.
+SIGNOFF_CORES ?= 4
 signoff: handoff
 	@status=0; \
-	signoff run signoff/vsb.toml --out build/signoff/vsb || status=1; \
+	signoff run signoff/vsb.toml -j $(SIGNOFF_CORES) --out build/signoff/vsb || status=1; \
 	$(MAKE) targets TARGETS_BENCH_LOG=build/signoff/vsb/bench/run.test=workload.log || status=1; \
 	exit $$status
 

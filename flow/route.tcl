@@ -61,8 +61,15 @@ puts "flow: $markers routing violations"
 set antenna_violations [check_antennas]
 puts "flow: $antenna_violations antenna violations"
 
-# Fill the rows and join the new cells' supply pins
-filler_placement $filler_cells
+# Fill the rows with fillers of all three threshold flavours, because each gap takes the
+# implant of the cells beside it, and join the new cells' supply pins
+set fillers {}
+foreach pattern $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $pattern _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 save_stage route
