@@ -12,8 +12,11 @@ set block [ord::get_db_block]
 save_stage final
 write_verilog $build_dir/final.v
 
-# Extract the routed wires and time both corners on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routed wires and time both corners on them, with the router's own extraction options
+if {![info exists extraction_options]} {
+  set extraction_options {}
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/final.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/final.spef
