@@ -53,3 +53,13 @@ adders_barred,rtl_108258_cells,placement,-54.0,-2396.6,,,,45345
 adders_barred_repair_area,rtl_108258_cells,placement,36.8,0.0,,,,45528
 adders_barred_repair_area,rtl_108258_cells,clock_tree,-131.2,-227.0,1.16,,,
 adders_barred_repair_area,rtl_108258_cells,global_route,,,,6961,,
+return_bus_merged,rtl_104920_cells,synthesis,-256.2,,,,,41405.0
+return_bus_merged,rtl_104920_cells,placement,24.0,0.0,,,,45030
+return_bus_merged,rtl_104920_cells,global_route,,,,0,,45030
+return_bus_merged,rtl_104920_cells,clock_tree,-49.0,-182.7,2.0,,,
+return_bus_merged,rtl_104920_cells,route_global,-251,,,311,,
+gates_split_chains_reordered,rtl_104751_cells,synthesis,-363.2,,,,,41364.5
+gates_split_chains_reordered,rtl_104751_cells,placement,23.3,0.0,,,,45036
+gates_split_chains_reordered,rtl_104751_cells,clock_tree,-76.4,-4682.1,1.6,,,46384
+gates_split_chains_reordered,rtl_104751_cells,route_global,-199.5,,,11,,
+gates_split_chains_reordered,rtl_104751_cells,detailed_route_6_iterations,-215.4,-84000.9,-6.08,0,214776,46384
