@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the cells' own layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -25,14 +26,15 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # Read the DEF with the LEF files by full path, so that no via is lost to a relative path
+    # Read the DEF with the LEF files by full path. The reader takes a relative path from the DEF's
+    # folder, and a LEF it cannot find leaves every macro a dummy without size or vias, which puts
+    # the cells of flipped rows one row off.
     print(f"merge_gds: reading {arguments.def_file}")
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.layer_map = layer_map(arguments.lyt)
     config.read_all_layers = True
-    config.lef_files = arguments.lef
-    config.macro_resolution_mode = 1
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
     config.produce_regions = False
@@ -48,6 +50,14 @@ def main():
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
     used = {layout.cell(index).name for index in top.called_cells()}
+    allowed = re.compile(arguments.allow_empty)
+
+    # Empty the cells that the LEF views gave, vias apart, so that the instances keep the placement
+    # that the LEF sizes set and take the cells' own layouts (the macros stay empty)
+    for name in used:
+        cell = layout.cell(name)
+        if re.search(r"_ASAP7_75t_(R|L|SL)$", name) or allowed.match(name):
+            cell.clear()
 
     # Fill the cells from their own layouts
     for path in arguments.gds:
@@ -55,7 +65,6 @@ def main():
         layout.read(path)
 
     # Every used cell needs a layout, but those allowed to stay empty (macros without GDS)
-    allowed = re.compile(arguments.allow_empty)
     missing = []
     for name in sorted(used):
         cell = layout.cell(name)
