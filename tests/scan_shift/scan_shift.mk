@@ -48,11 +48,15 @@ $(SCAN_SHIFT_MODELS): $(SCAN_SHIFT_LIBERTY)
 	@TMPDIR=/tmp $(PIN) yosys -q -p "$(foreach file,$^,read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@" \
 	  > $(SCAN_SHIFT_DIR)/liberty_models.log 2>&1 || { tail -20 $(SCAN_SHIFT_DIR)/liberty_models.log; exit 1; }
 
-scan_shift: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_MODELS)
-	$(call scan_shift_run,$<,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/scan_shift.log)
+# Write models of the LVT and SLVT clock gates that the netlist uses
+$(SCAN_SHIFT_INPUT)/gate_models.v: $(SCAN_SHIFT_INPUT)/place.v tests/scan_shift/flavour_models.py
+	@python3 tests/scan_shift/flavour_models.py $< $@
+
+scan_shift: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
+	$(call scan_shift_run,$< $(SCAN_SHIFT_INPUT)/gate_models.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/scan_shift.log)
 
 # The same check must fail on a chain with two links swapped
-scan_shift_fault: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_MODELS)
+scan_shift_fault: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
 	@mkdir -p $(SCAN_SHIFT_DIR)/swapped
 	@NETLIST_DB=$(SCAN_SHIFT_INPUT)/place.odb NETLIST_OUT=$(SCAN_SHIFT_DIR)/swapped/place.v $(PNR_RUN) tests/cases/scan_swapped_links.tcl \
 	  > $(SCAN_SHIFT_DIR)/swapped/write_netlist.log 2>&1 || { tail -20 $(SCAN_SHIFT_DIR)/swapped/write_netlist.log; exit 1; }
@@ -63,4 +67,4 @@ scan_shift_fault: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_MODELS)
 
 .PHONY: scan_shift_swapped
 scan_shift_swapped:
-	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/swapped/place.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/swapped/scan_shift.log)
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/swapped/place.v $(SCAN_SHIFT_INPUT)/gate_models.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/swapped/scan_shift.log)
