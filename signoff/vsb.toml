@@ -58,12 +58,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and reaches only the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset pins reach only deselected data inputs of the reset synchronizers"
-
 # Ring node handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -86,6 +80,12 @@ scheme = "qualified"
 from = ["u_ring.answer_rdata", "u_ring.answer_error"]
 gated_by = ["u_ring.u_acknowledge_sync.sync_stage2", "u_ring.u_core_reset_sync.sync_stage2"]
 reason = "answer words written with the acknowledge and held until the request falls, taken by the ring node only once the synchronized acknowledge has risen"
+
+# Line offsets
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]", "st_addr[5]", "ld_addr[0]", "ld_addr[1]", "ld_addr[2]", "ld_addr[3]", "ld_addr[4]", "ld_addr[5]", "sn_addr[0]", "sn_addr[1]", "sn_addr[2]", "sn_addr[3]", "sn_addr[4]", "sn_addr[5]"]
+reason = "byte offset within a 64-byte line: the store, load and snoop ports carry byte addresses, and the interface specification ignores bits 5 to 0"
 
 # Scan
 [[inserted]]
