@@ -1,33 +1,109 @@
 Sign-off report excerpts
 ========================
 
-These lines come from the sign-off command's own output on commit 7bc41f3,
-run from a clean checkout by ``.ci/run``. The lock check reads N/A there
-because that checkout had no lock folder beside it. A whole run has not been
-made, because the layout does not route yet.
+Whole run on the first routed design
+------------------------------------
 
-Function checks (``make test``)::
-
-    PASS  design       14 of 14 items passed, 7 s
-    PASS  bench        14 of 14 items passed, 98 s
-    PASS  mutants      2 of 2 items passed, 357 s
-    figures: bench_load_latency_bank0=5 bench_load_latency_bank1=5
-      bench_load_latency_bank2=5 bench_load_latency_bank3=5 bench_store_gbps=70.52
-      bench_load_gbps=71.11 bench_snoop_gbps=71.11 bench_drain_gbps=71.11
-    SIGNOFF PARTIAL vsb (not signed off): 3 passed
-
-Early run on the placed design (``make ci-flow``)::
+``signoff run signoff/vsb.toml -j 4 --record`` ran on the layout of commit
+f34a019 (final DEF after six iterations of detailed routing, and the GDS of
+that commit's merge script), in both modes at the slow, typical and fast
+corners. These are its verdict lines, each with
+the first line of its reason::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 32 s
-    PASS  exceptions   3 of 3 items passed, 474 s
-    PASS  constrained  19 of 19 items passed, 475 s
-    PASS  sdc          21 of 21 items passed, 479 s
-    figures: timed_endpoints=95534 exceptions=18 excepted_endpoints=188 max_delays_ns=0.9
-    SIGNOFF PARTIAL vsb (not signed off): 5 passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 80 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 143 s
+    FAIL  structure    5 of 6 items passed, 154 s
+            fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input":
+            ld_addr[0], ld_addr[1], ld_addr[2], ld_addr[3], ld_addr[4] and 13 more
+    PASS  bench        15 of 15 items passed, 317 s
+    PASS  placement    4 of 4 items passed, 342 s
+    PASS  equiv        6 of 6 items passed, 429 s
+    PASS  coverage     3 of 3 items passed, 444 s
+    PASS  grid         7 of 7 items passed, 482 s
+    PASS  rtl          6 of 6 items passed, 1058 s
+    FAIL  lvs          0 of 3 items passed, 1892 s
+            fail gds/cells: 272196 cells differ between the GDS and the database: FILLER_101_102
+            (DECAPx2_ASAP7_75t_R) is not at its place in the GDS, ...
+    PASS  gatesim      22 of 22 items passed, 1929 s
+    FAIL  crossings    7 of 8 items passed, 2086 s
+            fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken
+    PASS  power        4 of 4 items passed, 2773 s
+    PASS  macros       15 of 15 items passed, 3061 s
+    FAIL  electrical   6 of 13 items passed, 3251 s
+            fail slew/func/SS: 201 pins over; worst u_bank1._19060_/B 0.6759 ns (at most 0.32),
+            clone_2_u_bank2_g_entry_1__u_gate_u_cell/ENA 0.5917 ns (at most 0.32)
+    FAIL  parasitics   0 of 3 items passed, 3281 s
+            fail SS: 2 of 149353 loaded nets have no or partial parasitics (unrouted or open?):
+            net14882, net40557
+    FAIL  slack        32 of 36 items passed, 3288 s
+            fail setup/func/SS: -0.1948 ns (at least 0), u_load.e1_set_hot[21]$_DFF_P_/QN to
+            u_bank2.u_way0.u_line_lo.u_macro/addr_in[0]; 1136 of 46581 endpoints miss, by 56.72 ns in all
+            fail setup/func/TT: -0.040653 ns (at least 0), ld_valid to u_regs.g_active[13].u_gate.u_cell/ENA;
+            22 of 46581 endpoints miss, by 0.4997 ns in all
+            fail hold/func/FF: -0.004507 ns (at least 0), u_bank1.ld3_bv[47]$_DFF_P_/QN to
+            u_store.sc_dest[1]$_DFF_P_/SI; 3 of 46579 endpoints miss, by 0.008754 ns in all
+    PASS  corners      11 of 11 items passed, 3290 s
+    FAIL  ir           0 of 2 items passed, 3418 s
+            fail drop/VDD: 8.6476 % (at most 2.5), 60.5 mV at u_bank0.u_way0.u_tag.u_macro (33.935, 136.08)
+            fail drop/VSS: 14.9 % (at most 2.5), 104 mV at u_bank3.u_way1.u_tag.u_macro (337.313, 50.088)
+    PASS  mutants      2 of 2 items passed, 7124 s
+    FAIL  drc          1 of 50 items passed, 7130 s
+            fail gds/wires: 6312623 wires, vias or pins of the database are missing from the GDS
+            note: 271715 markers lie in 22 rules that stock blocks break too, and are not judged
 
-Coverage, run on its own (``--only coverage``) on the final bench; the figures
-are lines_percent and branches_percent of its report::
+The run had not ended when these lines were taken: routing, clocks, sdc,
+constrained, exceptions, goals and record had not reported, while an audit of
+the shift-mode timing at SS had been running for over 80 minutes.
 
-    PASS  coverage     3 of 3 items passed, 268 s
-    lines_percent 99.198, branches_percent 97.229
+What the misses mean
+--------------------
+
+The GDS of that run was wrong: the merge script gave the layout reader its
+LEF files by relative path, which the reader takes from the DEF's folder, so
+every cell of a flipped row sat one row low and the LEF's vias were lost.
+That put the ``drc`` and ``lvs`` results out of reach, and the device-layer
+rules that ``drc`` lists come from cells that overlap in that GDS. The merge
+was fixed in commit 7ea9b8f. On the corrected GDS, ``--only drc,lvs`` gave::
+
+    FAIL  lvs          5 of 7 items passed, 688 s
+            fail shorts: 1668 shorts: _000003_ to _000004_ to _000011_ to _000012_,
+            cm_flit[146] to u_bank3._11387_, ...
+            fail opens: 2 of 149389 nets open: net40557 (remap195594/B on M1 at
+            252.423 69.507 um does not reach remap32860/B1), net14882 (...)
+
+so the GDS now matches the database, and the shorts and opens are those of
+the unfinished detailed route. Its DRC had not reported when this was
+written.
+
+``structure`` and ``crossings`` failed on the configuration: the six low
+address bits of the store, load and snoop ports are unread by design, and
+the shift-mode entry for the reset pins matched nothing, since shift mode is
+not searched. Both were put right in ``signoff/vsb.toml`` after the run,
+and pass on their own::
+
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  crossings    7 of 7 items passed, 256 s
+
+``slack``, ``electrical``, ``parasitics`` and ``ir`` are the layout's own
+misses. They stand in ``signoff/pending`` with these figures.
+
+Function checks in CI
+---------------------
+
+``make test`` in the clean-checkout run of ``.ci/run`` on commit 6aeef14
+(57 minutes in all)::
+
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        15 of 15 items passed, 124 s
+    PASS  coverage     3 of 3 items passed, 132 s
+
+The routed-figure check of the same run::
+
+    check_flow: pending setup -215.43 ps (listed as flow_setup)
+    check_flow: pending hold -6.08 ps (listed as flow_hold)
+    check_flow: pass unrouted 0 nets
+    check_flow: pending drc 214776 markers (listed as flow_drc)
