@@ -63,3 +63,4 @@ gates_split_chains_reordered,rtl_104751_cells,placement,23.3,0.0,,,,45036
 gates_split_chains_reordered,rtl_104751_cells,clock_tree,-76.4,-4682.1,1.6,,,46384
 gates_split_chains_reordered,rtl_104751_cells,route_global,-199.5,,,11,,
 gates_split_chains_reordered,rtl_104751_cells,detailed_route_6_iterations,-215.4,-84000.9,-6.08,0,214776,46384
+whole_signoff,rtl_104751_cells,signoff_slow_fast,-194.8,-56720,-4.5,,,46384
