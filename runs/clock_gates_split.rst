@@ -1,5 +1,5 @@
 Split clock gates, scan chains along the tree, and the first detailed route
-==========================================================================
+===========================================================================
 
 With one return bus the band routed globally, and the route stage stopped
 at its repair (runs/return_bus_merged.rst). Two things stood out in that run
