@@ -76,8 +76,21 @@ was fixed in commit 7ea9b8f. On the corrected GDS, ``--only drc,lvs`` gave::
             252.423 69.507 um does not reach remap32860/B1), net14882 (...)
 
 so the GDS now matches the database, and the shorts and opens are those of
-the unfinished detailed route. Its DRC had not reported when this was
-written.
+the unfinished detailed route. Its DRC, on 145 of the die's 722 windows::
+
+    FAIL  drc          3 of 13 items passed, 3435 s
+            fail rule/M4.S.2: 8778 of 'Min. horizontal spacing between M4 : 40nm'
+            fail rule/M5.S.2: 3313 of 'Min. vertical spacing between M5 : 40nm'
+            fail rule/M6.S.2: 2256 of 'Min. horizontal spacing between M6 : 40nm'
+            fail rule/V5.S.1-2-3: 1857 of 'Min. spacing between V5 : 33nm'
+            fail rule/V6.S.1-2-3: 1722 of 'Min. spacing between V6 : 45nm'
+            fail rule/V4.S.1-2-3: 1358 of 'Min. spacing between V4 : 33nm'
+            fail rule/M7.S.2: 558 of 'Min. vertical spacing between M7 : 40nm'
+            fail rule/M3.S.6: 106, rule/M2.S.6: 78, rule/V7.M7.EN.1: 43
+            note: 234606 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The device-layer rules of the first GDS are gone, and what is left is the
+spacing of the routed metal and vias in the band.
 
 ``structure`` and ``crossings`` failed on the configuration: the six low
 address bits of the store, load and snoop ports are unread by design, and
