@@ -2387,6 +2387,113 @@ module vsb_tb;
     check_counters();
   endtask
 
+  // Drain of bank 3 while paced stores of the running chunk write new lines to way 0 of bank 3.
+  // Margin (specification, Drain, Write buffer and Macro ports): the drain stays off only a line
+  // that a store has taken and not yet written, and reads a line in any cycle in which that
+  // line's ports are free, at one line a cycle. Each stream store goes to a set that holds no
+  // valid line and misses both write signatures, so it reads no tag and no line; its one
+  // buffer entry takes way 0's ports in the one cycle in which it retires, and no port of
+  // way 1. So the drain may lose at most one cycle per stream store taken before its last
+  // line, plus the DRAIN_SLACK of a drain that nothing competes with.
+  localparam int DS_WAY0_SETS = 32;
+  localparam int DS_WAY1_SETS = 8;
+  localparam int DS_PACE = 3;
+
+  // Whether a line is in a flat signature
+  function automatic bit in_flat(bit [SIG_FLAT-1:0] flat, line_t line);
+    int index[HASH_BANKS];
+    model.line_indices(line, index);
+    for (int b = 0; b < HASH_BANKS; b++)
+      if (!flat[index[b]])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain_stores_case();
+    bit [7:0] tag;
+    line_t held[$];
+    line_t stream[$];
+    bit [ADDR_BITS-1:0] addr;
+    int drains0;
+    int stores0;
+    int stores_before_last;
+    int lines;
+    int cycles;
+    int bound;
+    int base;
+    int start;
+
+    // The older chunk: way 0 of sets 0 to 31 and way 1 of sets 0 to 7 of bank 3, each set's first line in way 0
+    for (int s = 0; s < DS_WAY0_SETS; s++) begin
+      addr = line_addr(26'h270_0000, s, 3);
+      push_store(addr, '1);
+      held.push_back(line_of(addr));
+    end
+    for (int s = 0; s < DS_WAY1_SETS; s++) begin
+      addr = line_addr(26'h271_0000, s, 3);
+      push_store(addr, '1);
+      held.push_back(line_of(addr));
+    end
+    commit_held(tag);
+
+    // One new line of the running chunk per empty set of bank 3, each missing both write signatures
+    for (int s = DS_WAY0_SETS; s < SETS; s++) begin
+      bit [SIG_FLAT-1:0] flat;
+      line_t all[$];
+      all = {held, stream};
+      flat = model.signature_of(all);
+      for (int k = 0; k < 4096; k++) begin
+        addr = line_addr(26'h272_0000 + 26'(k), s, 3);
+        if (!in_flat(flat, line_of(addr)))
+          break;
+      end
+      stream.push_back(line_of(addr));
+    end
+
+    // Release the older chunk's success and start the stores in the same cycle, one every DS_PACE cycles
+    dr_delay_min = 1;
+    dr_delay_max = 3;
+    drains0 = drains_seen;
+    stores0 = stores_taken;
+    stores_before_last = 0;
+    first_drain = -1;
+    base = cycle_count + 1;
+    foreach (stream[i])
+      push_store({stream[i], 6'b0}, '1, base + DS_PACE * i);
+    release_result(tag);
+    start = cycle_count;
+    while (model.older_live()) begin
+      @(cycle_done);
+      if (last_drain == cycle_count - 1)
+        stores_before_last = stores_taken - stores0;
+      if (cycle_count - start > 2000) begin
+        model.fail($sformatf("bench: older chunk %02x stuck in state %0d", model.older_tag(), model.older_state()));
+        break;
+      end
+    end
+    lines = drains_seen - drains0;
+    cycles = last_drain - first_drain + 1;
+    bound = lines + stores_before_last + DRAIN_SLACK;
+    $display("drain_stores: %0d lines of bank 3 drained in %0d cycles beside %0d new-line stores to way 0 of bank 3 (at most %0d)",
+             lines, cycles, stores_before_last, bound);
+    if (first_drain < 0 || lines != DS_WAY0_SETS + DS_WAY1_SETS)
+      model.fail($sformatf("bench: %0d lines drained, expected %0d", lines, DS_WAY0_SETS + DS_WAY1_SETS));
+    else if (cycles > bound)
+      model.fail($sformatf("drain of %0d lines of bank 3 took %0d cycles beside %0d stores to other sets of way 0, more than lines + one cycle per store + %0d = %0d",
+                           lines, cycles, stores_before_last, DRAIN_SLACK, bound));
+    wait_stores_done();
+    wait_cycles(12);
+  endtask
+
+  task automatic test_drain_stores();
+    step("drain_stores: drain of both ways of bank 3 beside a paced stream of new lines to way 0 of bank 3");
+    drain_stores_case();
+    commit_and_drain();
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
   // Random traffic on a small pool of lines
   task automatic pool_setup();
     pool.delete();
@@ -2442,6 +2549,7 @@ module vsb_tb;
       "pipeline": test_pipeline();
       "ring": test_ring();
       "corners": test_corners();
+      "drain_stores": test_drain_stores();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
