@@ -209,9 +209,11 @@ ci-flow:
 # project's own scripts for the targets that sign-off does not measure. Both parts always run.
 # Four cores keep the whole run within the machine's memory at this size.
 SIGNOFF_CORES ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run signoff/vsb.toml -j $(SIGNOFF_CORES) --out build/signoff/vsb || status=1; \
+	signoff run signoff/vsb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vsb || status=1; \
 	$(MAKE) targets TARGETS_BENCH_LOG=build/signoff/vsb/bench/run.test=workload.log || status=1; \
 	exit $$status
 

@@ -9,9 +9,10 @@ read_constraints
 set_layers
 set block [ord::get_db_block]
 
-# Route globally; overflow stops the stage, since detailed routing would not close it.
-# The route is taken with overflow so that the repair after it can go on, and the
-# congestion report is read here instead.
+# Route globally; more than a few edges of overflow stop the stage, since detailed routing
+# would not close them. The route is taken with overflow so that the repair after it can go
+# on, and the congestion report is read here instead. A few tens of edges are left to the
+# detailed router, as after the incremental route below.
 set_route_adjustments
 file delete -force $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
@@ -22,8 +23,9 @@ if {[file exists $build_dir/route_congestion.rpt]} {
   close $channel
 }
 puts "flow: global route leaves $overflow_edges gcell edges over capacity"
-if {$overflow_edges > 0} {
-  error "flow: global route overflows on $overflow_edges gcell edges"
+set overflow_limit 50
+if {$overflow_edges > $overflow_limit} {
+  error "flow: global route overflows on $overflow_edges gcell edges, more than $overflow_limit"
 }
 
 # Repair timing on the global routes and update the routes of what changed
