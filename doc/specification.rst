@@ -484,13 +484,9 @@ runs at 100 MHz on both clocks. The macros are not in the chains.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on
 ``scan_en``, so gated registers shift. They gate each hash-bank block's slot
-arrays, the signature arrays, the store queue's entries, the wide pipeline
-registers of the load, snoop and drain paths, the write buffers and the shadow
-seeds. The store stations and the active seeds load through their flops'
-enables instead. Their enables settle late in the cycle (after the banks' tag
-compare, and after the cycle's loads and stores), and an ICG wants its enable
-about 110 ps before its own clock at the slow corner, which the tree places
-well ahead of the registers behind it.
+arrays, the wide pipeline registers, the write buffers and the seed registers.
+The store stations' data and the active seeds have one gate for each 64 bits,
+so that the tree can clock each gate beside its own registers.
 
 Floorplan
 ---------

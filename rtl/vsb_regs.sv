@@ -111,12 +111,24 @@ module vsb_regs
     end
   end
 
-  // Load the active seeds through the flops' enable, not a clock gate. The copy waits on
-  // this cycle's loads and stores, which settle late, and a gate would want its enable
-  // 110 ps before its own clock, which the tree puts well ahead of the registers it feeds.
-  always_ff @(posedge clk) begin
-    if (copy_now) begin
-      active_seeds <= shadow_seeds;
+  // Gate the active seeds in groups of 64 bits, so that each gate is clocked beside its
+  // own registers and late enough for the copy, which waits on this cycle's loads and stores
+  localparam int SEED_GROUPS = (SEED_BITS + 63) / 64;
+
+  for (genvar g = 0; g < SEED_GROUPS; g++) begin : g_active
+    localparam int LOW = 64 * g;
+    localparam int WIDTH = (SEED_BITS - LOW < 64) ? SEED_BITS - LOW : 64;
+    logic active_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (copy_now),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
+      active_seeds[LOW +: WIDTH] <= shadow_seeds[LOW +: WIDTH];
     end
   end
 

@@ -421,21 +421,41 @@ module vsb_store_unit
     end
   end
 
-  // Load the data through the flops' enable, not a clock gate. The enable settles late,
-  // after the banks' tag compare, and a gate would want it 110 ps before its own clock,
-  // which the tree puts well ahead of the registers it feeds.
-  always_ff @(posedge clk) begin
-    if (sa_enter) begin
-      sa_data <= q_data[head];
-      sa_commit <= q_commit[head];
-      sa_own_slot <= q_slot[head];
-      sa_line <= q_line[head];
-      sa_bank_hot <= BANKS'(1) << q_line[head][1:0];
-      sa_set_hot <= SETS'(1) << q_line[head][7:2];
-      sa_mask <= q_mask[head];
-      sig_index <= q_index[head];
-      sa_hit_q <= (|sig_hit) || next_inserted;
+  logic sa_clk;
+
+  vsb_icg u_sa_gate (
+    .clk         (clk),
+    .enable      (sa_enter),
+    .test_enable (scan_en),
+    .gated_clk   (sa_clk)
+  );
+
+  // Gate the data in groups of 64 bits, so that each gate is clocked beside its own
+  // registers and late enough for its enable, which comes from the compare station
+  for (genvar g = 0; g < 8; g++) begin : g_sa_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sa_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sa_data[64*g +: 64] <= q_data[head][64*g +: 64];
     end
+  end
+
+  always_ff @(posedge sa_clk) begin
+    sa_commit <= q_commit[head];
+    sa_own_slot <= q_slot[head];
+    sa_line <= q_line[head];
+    sa_bank_hot <= BANKS'(1) << q_line[head][1:0];
+    sa_set_hot <= SETS'(1) << q_line[head][7:2];
+    sa_mask <= q_mask[head];
+    sig_index <= q_index[head];
+    sa_hit_q <= (|sig_hit) || next_inserted;
   end
 
   always_ff @(posedge clk) begin
@@ -551,18 +571,39 @@ module vsb_store_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sb_enter) begin
-      sb_data <= sa_data;
-      sb_commit <= sa_commit;
-      sb_is_alloc <= sa_go_alloc;
-      sb_own_slot <= sa_own_slot;
-      sb_line_q <= sa_line;
-      sb_bank_hot <= sa_bank_hot;
-      sb_set_hot <= sa_set_hot;
-      sb_mask <= sa_mask;
-      sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
+  logic sb_clk;
+
+  vsb_icg u_sb_gate (
+    .clk         (clk),
+    .enable      (sb_enter),
+    .test_enable (scan_en),
+    .gated_clk   (sb_clk)
+  );
+
+  for (genvar g = 0; g < 8; g++) begin : g_sb_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sb_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sb_data[64*g +: 64] <= sa_data[64*g +: 64];
     end
+  end
+
+  always_ff @(posedge sb_clk) begin
+    sb_commit <= sa_commit;
+    sb_is_alloc <= sa_go_alloc;
+    sb_own_slot <= sa_own_slot;
+    sb_line_q <= sa_line;
+    sb_bank_hot <= sa_bank_hot;
+    sb_set_hot <= sa_set_hot;
+    sb_mask <= sa_mask;
+    sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
   end
 
   always_ff @(posedge clk) begin
@@ -590,20 +631,41 @@ module vsb_store_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sc_enter) begin
-      sc_data <= sb_data;
-      sc_commit <= sb_commit;
-      sc_kind <= sb_kind_next;
-      sc_bank <= sb_bank;
-      sc_bank_hot <= sb_bank_hot;
-      sc_line <= sb_line_q;
-      sc_dest <= {BANKS{sb_dest}};
-      sc_src <= {BANKS{sb_src}};
-      sc_set <= {BANKS{sb_set}};
-      sc_slot <= sb_own_slot;
-      sc_mask <= sb_mask;
+  logic sc_clk;
+
+  vsb_icg u_sc_gate (
+    .clk         (clk),
+    .enable      (sc_enter),
+    .test_enable (scan_en),
+    .gated_clk   (sc_clk)
+  );
+
+  for (genvar g = 0; g < 8; g++) begin : g_sc_data
+    logic data_clk;
+
+    vsb_icg u_gate (
+      .clk         (clk),
+      .enable      (sc_enter),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      sc_data[64*g +: 64] <= sb_data[64*g +: 64];
     end
+  end
+
+  always_ff @(posedge sc_clk) begin
+    sc_commit <= sb_commit;
+    sc_kind <= sb_kind_next;
+    sc_bank <= sb_bank;
+    sc_bank_hot <= sb_bank_hot;
+    sc_line <= sb_line_q;
+    sc_dest <= {BANKS{sb_dest}};
+    sc_src <= {BANKS{sb_src}};
+    sc_set <= {BANKS{sb_set}};
+    sc_slot <= sb_own_slot;
+    sc_mask <= sb_mask;
   end
 
   assign sc_tag = sc_line[LINE_ADDR_BITS-1:8];
