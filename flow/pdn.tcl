@@ -21,11 +21,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 proc macro_grid {master_name orients back_edge} {
   global macro_strap_layer macro_strap_width macro_strap_pitch macro_straps macro_strap_inset macro_top_strap_pitch dbu
   set master [[ord::get_db] findMaster $master_name]
-
-  # Take as many straps as the macro's width holds, up to its set count
-  set room [expr {[$master getWidth] / double($dbu) - 2 * $macro_strap_inset - $macro_strap_pitch / 2 - $macro_strap_width}]
-  set straps [expr {min([dict get $macro_straps $master_name], int(floor($room / $macro_strap_pitch)) + 1)}]
-  set span [expr {($straps - 1) * $macro_strap_pitch + $macro_strap_pitch / 2 + $macro_strap_width}]
+  set span [expr {($macro_straps - 1) * $macro_strap_pitch + $macro_strap_pitch / 2 + $macro_strap_width}]
   if {$back_edge eq "left"} {
     set offset $macro_strap_inset
   } else {
@@ -34,7 +30,7 @@ proc macro_grid {master_name orients back_edge} {
   set name ${master_name}_[join $orients _]
   define_pdn_grid -macro -name $name -orient $orients -cells $master_name -grid_over_boundary
   add_pdn_stripe -grid $name -layer $macro_strap_layer -width $macro_strap_width -pitch $macro_strap_pitch \
-    -offset $offset -number_of_straps $straps -snap_to_grid
+    -offset $offset -number_of_straps $macro_straps -snap_to_grid
   set height [expr {[$master getHeight] / double($dbu)}]
   set pitch [expr {min($macro_top_strap_pitch, $height / 2)}]
   set width [expr {$pitch / 4}]
