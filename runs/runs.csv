@@ -64,3 +64,11 @@ gates_split_chains_reordered,rtl_104751_cells,clock_tree,-76.4,-4682.1,1.6,,,463
 gates_split_chains_reordered,rtl_104751_cells,route_global,-199.5,,,11,,
 gates_split_chains_reordered,rtl_104751_cells,detailed_route_6_iterations,-215.4,-84000.9,-6.08,0,214776,46384
 whole_signoff,rtl_104751_cells,signoff_slow_fast,-194.8,-56720,-4.5,,,46384
+station_enables_tried,rtl_106556_cells,synthesis,-209.6,,,,,41668.9
+station_enables_tried,rtl_106556_cells,placement,-13.3,-299.7,,,,45728
+station_enables_tried,rtl_106556_cells,clock_tree,-42.6,-21704.9,5.7,,,
+station_enables_tried,rtl_106556_cells,route_global,-162.2,,,161,,
+station_enables_tried,rtl_106556_cells,detailed_route_6_iterations,-298.9,-524490.0,-5.96,0,267829,
+macro_straps_trial,rtl_104751_cells,clock_tree,-68.8,-1947.9,2.3,,,
+macro_straps_trial,rtl_104751_cells,route_global,-196.0,,,13,,
+macro_straps_trial,rtl_104751_cells,detailed_route_6_iterations,-265.6,-81528.3,-5.36,0,250643,
