@@ -69,7 +69,9 @@ from the run-to-run spread of the band.
 Decision
 --------
 
-The grid change is kept out of the signed-off layout of this pass, and is
-committed and taken back (commits in the history next to this record) so
-that it can be taken again with the routing work that the band needs. The
-trial was not run through sign-off, and its figures are the flow's own.
+The grid change is kept out of the signed-off layout of this pass. It was
+committed in 403b267 and taken back in 1f273ce, so that it can be taken again
+with the routing work that the band needs. The macros' power in the flow's
+check went back with it, so ``make ir_drop`` again underestimates the
+macros' drop. The trial was not run through sign-off, and its figures are
+the flow's own.
