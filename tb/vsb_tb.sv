@@ -2366,6 +2366,108 @@ module vsb_tb;
     wait_cycles(12);
   endtask
 
+  // A line snoop on a new line whose store waits at the tag compare station. A load
+  // stream keeps the bank's write buffer full: its loads read the tags of the way
+  // into which two earlier stores allocated, and their set, so neither entry's tag
+  // write can retire, and the store of the snooped line, which allocated a way of
+  // its own set, waits for buffer room with its tag in no macro and no entry. The
+  // stream then moves to the snooped line's set, which gives the snoop the tag port.
+  // The snooped store was taken more than eight cycles before the snoop with the
+  // store pipeline moving, so it has reached the write signature (Interface, Snoop
+  // port), the chunk holds the line, and the snoop must abort the running chunk with
+  // cause snoop. With second_way, way 0 of the set already holds a line of the chunk
+  // and the store allocates way 1.
+  task automatic compare_wait_snoop_case(int bank, bit second_way);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held;
+    bit [ADDR_BITS-1:0] first;
+    bit [ADDR_BITS-1:0] second;
+    bit [ADDR_BITS-1:0] early_stream;
+    bit [ADDR_BITS-1:0] late_stream;
+    bit [ADDR_BITS-1:0] line;
+    bit [SIG_FLAT-1:0] written;
+    bit [SIG_FLAT-1:0] read;
+    line_t list[$];
+    int set;
+    int aborts_before;
+    bit found;
+
+    base = 26'h2c0_0000 + 26'(bank * 26'h1_0000) + (second_way ? 26'h8000 : 26'h0);
+    set = 16 + 8 * bank + (second_way ? 4 : 0);
+    step($sformatf("corners: line snoop on a new line waiting for write-buffer room, bank %0d way %0d", bank, second_way));
+
+    // Lines that miss the write signature, so that no store reads a tag
+    held = line_addr(base + 26'h10, set, bank);
+    list.delete();
+    if (second_way)
+      list.push_back(line_of(held));
+    written = model.signature_of(list);
+    first = '0;
+    for (int k = 0; k < 4096; k++) begin
+      first = line_addr(base + 26'h100 + 26'(k), set + 1, bank);
+      if (!in_flat(written, line_of(first)) && !model.in_write_signature(model.running, line_of(first)))
+        break;
+    end
+    list.push_back(line_of(first));
+    written = model.signature_of(list);
+    second = '0;
+    for (int k = 0; k < 4096; k++) begin
+      second = line_addr(base + 26'h1100 + 26'(k), set + 2, bank);
+      if (!in_flat(written, line_of(second)) && !model.in_write_signature(model.running, line_of(second)))
+        break;
+    end
+    list.push_back(line_of(second));
+    written = model.signature_of(list);
+    early_stream = line_addr(base + 26'h20, set + 1, bank);
+    late_stream = line_addr(base + 26'h30, set, bank);
+    list.delete();
+    list.push_back(line_of(early_stream));
+    list.push_back(line_of(late_stream));
+    read = model.signature_of(list);
+    found = 0;
+    for (int k = 0; k < 4096 && !found; k++) begin
+      line = line_addr(base + 26'h2100 + 26'(k), set, bank);
+      found = !in_flat(written, line_of(line)) && !in_flat(read, line_of(line)) &&
+              !model.in_write_signature(model.running, line_of(line)) &&
+              !model.in_read_signature(model.running, line_of(line));
+    end
+    if (!found) begin
+      model.fail("bench: no snooped line that misses the signatures");
+      return;
+    end
+
+    if (second_way) begin
+      push_store(held, '1);
+      wait_stores_done();
+      wait_cycles(12);
+    end
+
+    // Fill the write buffer behind a stream on the first entry's set
+    stream_addr = early_stream;
+    load_feed = 6;
+    wait_cycles(4);
+    push_store(first, '1);
+    push_store(second, '1);
+    wait_stores_done();
+    wait_cycles(8);
+
+    // The snooped line's store allocates and waits at the compare station
+    push_store(line, '1);
+    wait_stores_done();
+    wait_cycles(4);
+    stream_addr = late_stream;
+    wait_cycles(STORE_SETTLE + 4);
+
+    aborts_before = aborts_seen;
+    push_line_snoop(line);
+    wait_aborts(aborts_before + 1, 60);
+    if (aborts_seen > aborts_before && last_abort_cause != ABORT_SNOOP)
+      model.fail($sformatf("line snoop on a line waiting at the compare station aborted with cause %0d, expected %0d",
+                           last_abort_cause, ABORT_SNOOP));
+    load_feed = 0;
+    wait_cycles(20);
+  endtask
+
   task automatic test_corners();
     step("corners: partial store merged into the second buffer entry before its tag write, every bank");
     merge_tag_case();
@@ -2380,6 +2482,12 @@ module vsb_tb;
 
     step("corners: drain of one way beside new lines written to the other way");
     other_way_drain_case();
+    commit_and_drain();
+
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++)
+        compare_wait_snoop_case(b, w == 1);
+    push_store(line_addr(26'h2d0_0000, 5, 1), '1);
     commit_and_drain();
 
     quiesce();
