@@ -1,120 +1,107 @@
 Sign-off report excerpts
 ========================
 
-Whole run on the first routed design
-------------------------------------
+Whole run on the routed design
+------------------------------
 
-``signoff run signoff/vsb.toml -j 4 --record`` ran on the layout of commit
-f34a019 (final DEF after six iterations of detailed routing, and the GDS of
-that commit's merge script), in both modes at the slow, typical and fast
-corners. These are its verdict lines, each with
-the first line of its reason::
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit 4ac96ab, whose layout
+is that of f34a019 (final DEF and GDS after six iterations of detailed
+routing). It found the flow's stages and the hand-off views up to date, ran
+``signoff run signoff/vsb.toml -j 4 --record`` in both modes at the slow,
+typical and fast corners, and then ``make targets``. The sign-off run took
+4 hours 51 minutes, most of it in the constraint audit of each mode at SS.
+Its verdict lines, in the order they reported::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 80 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  design       14 of 14 items passed, 143 s
-    FAIL  structure    5 of 6 items passed, 154 s
-            fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input":
-            ld_addr[0], ld_addr[1], ld_addr[2], ld_addr[3], ld_addr[4] and 13 more
-    PASS  bench        15 of 15 items passed, 317 s
-    PASS  placement    4 of 4 items passed, 342 s
-    PASS  equiv        6 of 6 items passed, 429 s
-    PASS  coverage     3 of 3 items passed, 444 s
-    PASS  grid         7 of 7 items passed, 482 s
-    PASS  rtl          6 of 6 items passed, 1058 s
-    FAIL  lvs          0 of 3 items passed, 1892 s
-            fail gds/cells: 272196 cells differ between the GDS and the database: FILLER_101_102
-            (DECAPx2_ASAP7_75t_R) is not at its place in the GDS, ...
-    PASS  gatesim      22 of 22 items passed, 1929 s
-    FAIL  crossings    7 of 8 items passed, 2086 s
-            fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken
-    PASS  power        4 of 4 items passed, 2773 s
-    PASS  macros       15 of 15 items passed, 3061 s
-    FAIL  electrical   6 of 13 items passed, 3251 s
-            fail slew/func/SS: 201 pins over; worst u_bank1._19060_/B 0.6759 ns (at most 0.32),
-            clone_2_u_bank2_g_entry_1__u_gate_u_cell/ENA 0.5917 ns (at most 0.32)
-    FAIL  parasitics   0 of 3 items passed, 3281 s
-            fail SS: 2 of 149353 loaded nets have no or partial parasitics (unrouted or open?):
-            net14882, net40557
-    FAIL  slack        32 of 36 items passed, 3288 s
-            fail setup/func/SS: -0.1948 ns (at least 0), u_load.e1_set_hot[21]$_DFF_P_/QN to
-            u_bank2.u_way0.u_line_lo.u_macro/addr_in[0]; 1136 of 46581 endpoints miss, by 56.72 ns in all
-            fail setup/func/TT: -0.040653 ns (at least 0), ld_valid to u_regs.g_active[13].u_gate.u_cell/ENA;
-            22 of 46581 endpoints miss, by 0.4997 ns in all
-            fail hold/func/FF: -0.004507 ns (at least 0), u_bank1.ld3_bv[47]$_DFF_P_/QN to
-            u_store.sc_dest[1]$_DFF_P_/SI; 3 of 46579 endpoints miss, by 0.008754 ns in all
-    PASS  corners      11 of 11 items passed, 3290 s
-    FAIL  ir           0 of 2 items passed, 3418 s
-            fail drop/VDD: 8.6476 % (at most 2.5), 60.5 mV at u_bank0.u_way0.u_tag.u_macro (33.935, 136.08)
-            fail drop/VSS: 14.9 % (at most 2.5), 104 mV at u_bank3.u_way1.u_tag.u_macro (337.313, 50.088)
-    PASS  mutants      2 of 2 items passed, 7124 s
-    FAIL  drc          1 of 50 items passed, 7130 s
-            fail gds/wires: 6312623 wires, vias or pins of the database are missing from the GDS
-            note: 271715 markers lie in 22 rules that stock blocks break too, and are not judged
+    PASS  size         2 of 2 items passed, 124 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  placement    4 of 4 items passed, 144 s
+    PASS  structure    7 of 7 items passed, 162 s
+    PASS  grid         7 of 7 items passed, 298 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  crossings    7 of 7 items passed, 554 s
+    PASS  coverage     3 of 3 items passed, 1475 s
+    PASS  bench        16 of 16 items passed, 1502 s
+    PASS  rtl          6 of 6 items passed, 1647 s
+    OPEN  lvs          5 of 7 items passed, 1861 s
+    PASS  macros       15 of 15 items passed, 3484 s
+    OPEN  electrical   6 of 13 items passed, 3676 s
+    OPEN  parasitics   0 of 3 items passed, 3686 s
+    OPEN  slack        32 of 36 items passed, 3692 s
+    PASS  corners      11 of 11 items passed, 3693 s
+    PASS  power        4 of 4 items passed, 3744 s
+    PASS  gatesim      24 of 24 items passed, 3997 s
+    OPEN  ir           0 of 2 items passed, 4449 s
+    OPEN  drc          3 of 13 items passed, 8527 s
+    PASS  mutants      2 of 2 items passed, 8840 s
+    PASS  exceptions   3 of 3 items passed, 15817 s
+    PASS  constrained  19 of 19 items passed, 15818 s
+    PASS  clocks       16 of 16 items passed, 15818 s
+    PASS  sdc          21 of 21 items passed, 15822 s
+    FAIL  routing      3 of 44 items passed, 17447 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        7 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vsb (not signed off): 20 passed; failed: routing; open: ir, drc,
+    lvs, parasitics, slack, electrical, goals; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
 
-The run had not ended when these lines were taken: routing, clocks, sdc,
-constrained, exceptions, goals and record had not reported, while an audit of
-the shift-mode timing at SS had been running for over 80 minutes.
+The first lines of the misses::
+
+    fail setup/func/SS: -0.1948 ns (at least 0), u_load.e1_set_hot[21]$_DFF_P_/QN to
+    u_bank2.u_way0.u_line_lo.u_macro/addr_in[0]; 1136 of 46581 endpoints miss, by 56.72 ns in all
+    fail setup/func/TT: -0.040653 ns (at least 0), ld_valid to u_regs.g_active[13].u_gate.u_cell/ENA
+    fail hold/func/FF: -0.004507 ns (at least 0), u_bank1.ld3_bv[47]$_DFF_P_/QN to
+    u_store.sc_dest[1]$_DFF_P_/SI; 3 of 46579 endpoints miss
+    fail slew/func/SS: 201 pins over; worst u_bank1._19060_/B 0.6759 ns (at most 0.32)
+    fail port_buffers: 73 ports meet logic with no buffer or pad between: ld_epoch[0], ...
+    fail drop/VDD: 8.6476 % (at most 2.5), 60.5 mV at u_bank0.u_way0.u_tag.u_macro
+    fail drop/VSS: 14.9 % (at most 2.5), 104 mV at u_bank3.u_way1.u_tag.u_macro
+    fail SS: 2 of 149353 loaded nets have no or partial parasitics: net14882, net40557
+    fail shorts: 1668 shorts: _000003_ to _000004_ to _000011_ to _000012_, ...
+    fail opens: 2 of 149389 nets open: net40557, net14882
+    fail rule/M4.S.2: 8778 of 'Min. horizontal spacing between M4 : 40nm' (and 9 more rules)
+    fail rules/Short/M2 ... rules/Corner_Spacing/M7: 41 of 44 routing items
+    fail bench_store_gbps: 70.52 (at least 71)
+
+Every miss stands in ``signoff/pending`` with its figure. ``routing`` had
+not reported in the first whole run and was not yet listed, so this run's
+verdict is FAIL rather than OPEN; it is now listed as ``vsb:routing``. The
+run recorded its main figures in ``runs/signoff.csv``.
+
+The own target scripts after it::
+
+    slvt_share: PASS, SLVT share 27.95% of 143461 standard cells
+    utilization: 72.58% of the area outside the macros and halos
+    load_latency: PASS, worst 5 cycles over 4 banks
+    bank_slack: FAIL, u_bank2 -> e4_ret: -61.7 ps; u_bank3 -> e4_ret: -78.8 ps;
+    u_bank3 line macros: -55.3 ps
 
 What the misses mean
 --------------------
 
-The GDS of that run was wrong: the merge script gave the layout reader its
-LEF files by relative path, which the reader takes from the DEF's folder, so
-every cell of a flipped row sat one row low and the LEF's vias were lost.
-That put the ``drc`` and ``lvs`` results out of reach, and the device-layer
-rules that ``drc`` lists come from cells that overlap in that GDS. The merge
-was fixed in commit 7ea9b8f. On the corrected GDS, ``--only drc,lvs`` gave::
+Shorts, opens, the DRC rules and the routing items all come from the
+detailed route, which does not converge in the band between the macro rows
+and stops after six iterations. The slew misses and most of the setup misses
+lie in the same band, where the unfinished route detours. The IR drop is at
+the tag macros, whose grid reaches them by two single-cut stacks each
+(runs/macro_grid_ir_trial.rst). The store rate is the RTL's
+(``signoff/pending``).
 
-    FAIL  lvs          5 of 7 items passed, 688 s
-            fail shorts: 1668 shorts: _000003_ to _000004_ to _000011_ to _000012_,
-            cm_flit[146] to u_bank3._11387_, ...
-            fail opens: 2 of 149389 nets open: net40557 (remap195594/B on M1 at
-            252.423 69.507 um does not reach remap32860/B1), net14882 (...)
-
-so the GDS now matches the database, and the shorts and opens are those of
-the unfinished detailed route. Its DRC, on 145 of the die's 722 windows::
-
-    FAIL  drc          3 of 13 items passed, 3435 s
-            fail rule/M4.S.2: 8778 of 'Min. horizontal spacing between M4 : 40nm'
-            fail rule/M5.S.2: 3313 of 'Min. vertical spacing between M5 : 40nm'
-            fail rule/M6.S.2: 2256 of 'Min. horizontal spacing between M6 : 40nm'
-            fail rule/V5.S.1-2-3: 1857 of 'Min. spacing between V5 : 33nm'
-            fail rule/V6.S.1-2-3: 1722 of 'Min. spacing between V6 : 45nm'
-            fail rule/V4.S.1-2-3: 1358 of 'Min. spacing between V4 : 33nm'
-            fail rule/M7.S.2: 558 of 'Min. vertical spacing between M7 : 40nm'
-            fail rule/M3.S.6: 106, rule/M2.S.6: 78, rule/V7.M7.EN.1: 43
-            note: 234606 markers lie in 17 rules that stock blocks break too, and are not judged
-
-The device-layer rules of the first GDS are gone, and what is left is the
-spacing of the routed metal and vias in the band.
-
-``structure`` and ``crossings`` failed on the configuration: the six low
-address bits of the store, load and snoop ports are unread by design, and
-the shift-mode entry for the reset pins matched nothing, since shift mode is
-not searched. Both were put right in ``signoff/vsb.toml`` after the run,
-and pass on their own::
-
-    PASS  structure    7 of 7 items passed, 132 s
-    PASS  crossings    7 of 7 items passed, 256 s
-
-``slack``, ``electrical``, ``parasitics`` and ``ir`` are the layout's own
-misses. They stand in ``signoff/pending`` with these figures.
+An earlier whole run, on the same layout with the GDS of a merge script that
+had lost its LEF files, failed ``drc`` and ``lvs`` on that GDS, and
+``structure`` and ``crossings`` on two configuration entries; the merge was
+fixed in commit 7ea9b8f and the entries in 32f2401.
 
 Function checks in CI
 ---------------------
 
-``make test`` in the clean-checkout run of ``.ci/run`` on commit 6aeef14
-(57 minutes in all)::
-
-    PASS  design       14 of 14 items passed, 9 s
-    PASS  bench        15 of 15 items passed, 124 s
-    PASS  coverage     3 of 3 items passed, 132 s
-
-The routed-figure check of the same run::
+The clean-checkout run of ``.ci/run`` on commit e5d40a7 passed in about an
+hour. Its routed-figure check::
 
     check_flow: pending setup -215.43 ps (listed as flow_setup)
     check_flow: pending hold -6.08 ps (listed as flow_hold)
