@@ -72,3 +72,4 @@ station_enables_tried,rtl_106556_cells,detailed_route_6_iterations,-298.9,-52449
 macro_straps_trial,rtl_104751_cells,clock_tree,-68.8,-1947.9,2.3,,,
 macro_straps_trial,rtl_104751_cells,route_global,-196.0,,,13,,
 macro_straps_trial,rtl_104751_cells,detailed_route_6_iterations,-265.6,-81528.3,-5.36,0,250643,
+routability_flag_trial,rtl_104751_cells,placement,23.29,0.0,,,,45036

@@ -100,8 +100,8 @@ fixed in commit 7ea9b8f and the entries in 32f2401.
 Function checks in CI
 ---------------------
 
-The clean-checkout run of ``.ci/run`` on commit e5d40a7 passed in about an
-hour. Its routed-figure check::
+The clean-checkout run of ``.ci/run`` on commit 7a1678f passed in 52
+minutes, as one on e5d40a7 had in 57. Its routed-figure check::
 
     check_flow: pending setup -215.43 ps (listed as flow_setup)
     check_flow: pending hold -6.08 ps (listed as flow_hold)
