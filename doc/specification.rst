@@ -90,6 +90,11 @@ also beyond the about 110,000 cells that one sign-off run fits on this
 machine. Throughput does not depend on it. The commit request shrinks with
 it, and so does the abort's flash clear (2,560 flip-flops at 128).
 
+The planned size stays about 86,000 cells, an estimate made before the RTL.
+Synthesis at ``SIG_BITS`` 128 gives 104,751 cells. The specification's limits
+allow at most 172,000 cells, twice the planned size, because synthesis
+settings alone move the count by about half.
+
 A smaller value raises only the false-abort rate. After *n* distinct lines are
 inserted into an *m*-bit hash bank, a given bit is set with probability 1 -
 e^(-n/m). A line that the chunk never touched passes one hash bank with that
