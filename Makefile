@@ -20,7 +20,7 @@ PLACE_SCRIPTS = flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
 .PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
-  clock_report hold_estimate ir_drop image layout_image congestion_map ci-flow signoff clean FORCE
+  clock_report hold_estimate ir_drop grid_report image layout_image congestion_map ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -188,6 +188,13 @@ layout_image: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_large.png IMAGE_WIDTH=2700 \
 	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
 	python3 scripts/shrink_png.py $(BUILD)/layout_large.png doc/images/layout.png 4
+
+# Share of each signal layer's tracks in the band that the power grid takes
+GRID_STAGE ?= place
+grid_report: $(BUILD)/$(GRID_STAGE).odb
+	$(LAYOUT_ENV) GRID_DB=$(BUILD)/$(GRID_STAGE).odb GRID_REPORT=$(BUILD)/grid_tracks.txt $(PNR_RUN) flow/grid_tracks.tcl \
+	  > $(BUILD)/grid_tracks.log 2>&1 || { tail -20 $(BUILD)/grid_tracks.log; exit 1; }
+	@cat $(BUILD)/grid_tracks.txt
 
 # Congestion picture of the last global route
 congestion_map: $(BUILD)/global_route.odb
