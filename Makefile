@@ -182,12 +182,15 @@ image: $(BUILD)/place.odb
 	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 	python3 scripts/shrink_png.py $(BUILD)/placement_large.png doc/images/placement.png 4
 
-# Picture of the routed layout, from the final DEF
-layout_image: $(BUILD)/final.odb
+# Picture of the routed layout: the placement above, the density of signal wire below
+LAYOUT_DEF ?= $(BUILD)/final.def
+
+# The final stage writes its DEF along with the database
+$(BUILD)/final.def: $(BUILD)/final.odb ;
+
+layout_image: $(LAYOUT_DEF) scripts/layout_picture.py scripts/def_reader.py
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_large.png IMAGE_WIDTH=2700 \
-	  $(PIN) openroad -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
-	python3 scripts/shrink_png.py $(BUILD)/layout_large.png doc/images/layout.png 4
+	$(PIN) python3 scripts/layout_picture.py $(LAYOUT_DEF) doc/images/layout.png
 
 # Share of each signal layer's tracks in the band that the power grid takes
 GRID_STAGE ?= place
