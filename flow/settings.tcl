@@ -62,5 +62,5 @@ set clock_wire_layer M5
 set hold_margin 5
 
 # Routing
-set route_adjustments {}
+set route_adjustments {M2 0.4 M3 0.2 M4 0.3 M5 0.15 M6 0.35 M7 0.15}
 set filler_cells {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R}
