@@ -26,9 +26,14 @@ foreach region [$block getRegions] {
 }
 save_stage place_stitched
 
-# Place again for timing, with the chains in
+# Place again for timing, with the chains in. The routability part of this placement reads the
+# calibrated layer adjustments, so that it spreads the cells where the detailed router fails.
+set_route_adjustments
 global_placement -timing_driven -density $place_density -skip_initial_place -incremental
 save_stage place_global
+
+# Buffer every port, so that no port drives or loads logic in the band directly
+buffer_ports -inputs -outputs
 
 # Repair slew, load and fan-out, scan_en's tree among them
 estimate_parasitics -placement

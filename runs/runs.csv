@@ -73,3 +73,10 @@ macro_straps_trial,rtl_104751_cells,clock_tree,-68.8,-1947.9,2.3,,,
 macro_straps_trial,rtl_104751_cells,route_global,-196.0,,,13,,
 macro_straps_trial,rtl_104751_cells,detailed_route_6_iterations,-265.6,-81528.3,-5.36,0,250643,
 routability_flag_trial,rtl_104751_cells,placement,23.29,0.0,,,,45036
+route_calibration_none,rtl_104751_cells,detailed_route_6_iterations,-215.43,-84000.88,-6.08,11,214776,
+route_calibration_a4,rtl_104751_cells,route_global,-533.32,,-29.00,16995,,
+route_calibration_a4,rtl_104751_cells,detailed_route_6_iterations,-326.94,-166333.16,-16.06,16995,78580,47503
+grid_columns_trial,rtl_104751_cells,detailed_route_6_iterations,-324.68,-226501.94,-13.38,17519,92101,47230
+ports_buffered_placer_adjusted,rtl_104751_cells,detailed_route_6_iterations,-357.35,-197397.16,-8.87,,76470,47470
+macro_grid_spread_trial,rtl_104751_cells,detailed_route_6_iterations,,,,,103159,
+setup_price_default_trial,rtl_104751_cells,detailed_route_6_iterations,-364.08,-319565.26,-3.99,,74231,
