@@ -11,13 +11,13 @@ EQUIV_BUDGET ?= 1800
 EQUIV_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EQUIV_SDC ?= constraints/vsb_func.sdc
 
-# Prove the placed netlist. The final one, after the repairs of the tree and route stages, ends
-# with no answer (1,260 registers found no partner within 1,800 s), so it has a target of its own,
-# equiv_final, which stays open.
+# Prove the placed netlist by default, and the final one with equiv_final
 EQUIV_PLACE_DB ?= build/flow/place.odb
 EQUIV_PLACE_NETLIST = $(EQUIV_DIR)/place_netlist/place.v
 EQUIV_NETLIST ?= $(EQUIV_PLACE_NETLIST)
 EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_FINAL_NETLIST ?= build/flow/final.v
+EQUIV_FINAL_BUDGET ?= 300
 
 # Read the same SS views as synthesis, macros last
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,7 +30,7 @@ EQUIV_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 EQUIV_CHECK = $(PIN) tclsh tools/equiv.tcl -synth_dir $(EQUIV_SYNTH) -work_dir $(EQUIV_DIR) -liberty "$(EQUIV_LIBERTY)" \
   -golden_x dont_care -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET)
 
-.PHONY: equiv equiv_final equiv_synth equiv_fault equiv_reference
+.PHONY: equiv equiv_final equiv_synth equiv_fault equiv_final_fault equiv_reference
 
 # Synthesize with the inner stages that guide the checker, then write the reference
 equiv_reference: $(EQUIV_SYNTH)/ref.v
@@ -61,9 +61,10 @@ $(EQUIV_PLACE_NETLIST): $(EQUIV_PLACE_DB) tests/write_netlist.tcl
 equiv: $(EQUIV_SYNTH)/ref.v $(EQUIV_NETLIST)
 	@$(EQUIV_CHECK) -netlist $(EQUIV_NETLIST) -name $(EQUIV_NAME)
 
-# Prove the final netlist of the flow
-equiv_final: $(EQUIV_SYNTH)/ref.v build/flow/final.v
-	@$(EQUIV_CHECK) -netlist build/flow/final.v -name final
+# Prove the final netlist of the flow. The clock tree copies clock gates, which equiv.tcl proves
+# through a second netlist that holds each copy as a buffer on its gate.
+equiv_final: $(EQUIV_SYNTH)/ref.v $(EQUIV_FINAL_NETLIST)
+	@$(EQUIV_CHECK) -netlist $(EQUIV_FINAL_NETLIST) -name final -budget $(EQUIV_FINAL_BUDGET)
 
 # Prove the netlist of the synthesis that wrote the stages
 equiv_synth: $(EQUIV_SYNTH)/ref.v
@@ -75,3 +76,10 @@ equiv_fault: $(EQUIV_SYNTH)/ref.v
 	@if $(EQUIV_CHECK) -netlist $(EQUIV_DIR)/changed_gate/vsb.v -name changed; then \
 	  echo "equiv_fault: the check passed a changed gate"; exit 1; \
 	else echo "equiv_fault: the check failed as it must"; fi
+
+# The final netlist's check must fail on a changed gate too
+equiv_final_fault: $(EQUIV_SYNTH)/ref.v $(EQUIV_FINAL_NETLIST)
+	@tclsh tests/cases/equiv_changed_gate.tcl $(EQUIV_FINAL_NETLIST) $(EQUIV_DIR)/changed_final_gate/final.v
+	@if $(EQUIV_CHECK) -netlist $(EQUIV_DIR)/changed_final_gate/final.v -name changed_final -budget $(EQUIV_FINAL_BUDGET); then \
+	  echo "equiv_final_fault: the check passed a changed gate"; exit 1; \
+	else echo "equiv_final_fault: the check failed as it must"; fi
