@@ -35,7 +35,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset", "+test=abort", "+test=recall", "+test=pipeline", "+test=ring", "+test=corners", "+test=drain_stores", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=abort", "+test=recall", "+test=pipeline", "+test=ring", "+test=corners", "+test=false_hits", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vsb_model.sv",

@@ -8,7 +8,7 @@ RTL ?= rtl/vsb_pkg.sv $(filter-out rtl/vsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard models/*.sv)) $(wildcard models/ICGx1_ASAP7_75t_R.v)
 BENCH_FILES := tb/vsb_model.sv tb/vsb_tb.sv
 
-RUNS := test=workload test=reset test=abort test=recall test=pipeline test=ring test=corners test=drain_stores \
+RUNS := test=workload test=reset test=abort test=recall test=pipeline test=ring test=corners test=false_hits \
         test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4
 RUN ?= $(RUNS)
 PERIOD_NS ?= 0.9
@@ -48,7 +48,8 @@ run: $(BENCH_BIN)
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	grep -h "^FIGURE\|^RATE" $(BENCH_DIR)/logs/test=workload.log $(BENCH_DIR)/logs/test=pipeline.log 2>/dev/null | sed 's/^/      /'; \
+	grep -h "^FIGURE\|^RATE" $(BENCH_DIR)/logs/test=workload.log $(BENCH_DIR)/logs/test=pipeline.log \
+	  $(BENCH_DIR)/logs/test=false_hits.log 2>/dev/null | sed 's/^/      /'; \
 	if [ $$failed -ne 0 ]; then echo "$$failed run(s) failed"; exit 1; fi; \
 	echo "every run passed"
 

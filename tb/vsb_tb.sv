@@ -2490,6 +2490,10 @@ module vsb_tb;
     push_store(line_addr(26'h2d0_0000, 5, 1), '1);
     commit_and_drain();
 
+    step("corners: drain of both ways of bank 3 beside a paced stream of new lines to way 0 of bank 3");
+    drain_stores_case();
+    commit_and_drain();
+
     quiesce();
     check_status();
     check_counters();
@@ -2582,7 +2586,7 @@ module vsb_tb;
     lines = drains_seen - drains0;
     cycles = last_drain - first_drain + 1;
     bound = lines + stores_before_last + DRAIN_SLACK;
-    $display("drain_stores: %0d lines of bank 3 drained in %0d cycles beside %0d new-line stores to way 0 of bank 3 (at most %0d)",
+    $display("corners: %0d lines of bank 3 drained in %0d cycles beside %0d new-line stores to way 0 of bank 3 (at most %0d)",
              lines, cycles, stores_before_last, bound);
     if (first_drain < 0 || lines != DS_WAY0_SETS + DS_WAY1_SETS)
       model.fail($sformatf("bench: %0d lines drained, expected %0d", lines, DS_WAY0_SETS + DS_WAY1_SETS));
@@ -2593,10 +2597,100 @@ module vsb_tb;
     wait_cycles(12);
   endtask
 
-  task automatic test_drain_stores();
-    step("drain_stores: drain of both ways of bank 3 beside a paced stream of new lines to way 0 of bank 3");
-    drain_stores_case();
+  // Store throughput with every store a false write-signature hit
+  // Same bar as the sign-off goal on the workload's store figure
+  localparam real STORE_GBPS_MIN = 71.0;
+  localparam int FH_LEAD = 8;
+  localparam int FH_WINDOW = 400;
+  localparam int FH_LAG = 16;
+
+  function automatic void add_to_flat(ref bit [SIG_FLAT-1:0] flat, input line_t line);
+    int index[HASH_BANKS];
+    model.line_indices(line, index);
+    for (int b = 0; b < HASH_BANKS; b++)
+      flat[index[b]] = 1'b1;
+  endfunction
+
+  task automatic false_hit_stores_case();
+    bit [SIG_FLAT-1:0] settled;
+    line_t window[$];
+    bit [ADDR_BITS-1:0] addr;
+    bit found;
+    int base;
+    int start;
+    int stores0;
+    int taken;
+    int probes;
+    real rate;
+
+    // Fill way 0 of bank 0, so that the write signature holds lines to collide with
+    step("false_hits: fill way 0 of bank 0");
+    settled = '0;
+    for (int s = 0; s < SETS; s++) begin
+      addr = line_addr(26'h3a0_0000, s, 0);
+      push_store(addr, '1);
+      add_to_flat(settled, line_of(addr));
+    end
+    wait_stores_done();
+    wait_cycles(STORE_SETTLE + 4);
+
+    // Pick a new line for every free way, way 1 of bank 0 first and then both ways of banks 1 to 3.
+    // A line qualifies only when lines stored at least FH_LAG stores ahead of it already set all
+    // four of its signature bits, so that its hit never rests on an insert still in flight. Each
+    // way pass draws its tags from a range of its own, so the tag compare always misses.
+    for (int b = 0; b < BANKS; b++)
+      for (int pass = (b == 0) ? 1 : 0; pass < WAYS; pass++)
+        for (int s = 0; s < SETS; s++) begin
+          if (window.size() >= FH_LAG)
+            add_to_flat(settled, window[window.size() - FH_LAG]);
+          found = 0;
+          for (int k = 0; k < 65536 && !found; k++) begin
+            addr = line_addr(26'h3a0_0000 + 26'((1 + 2 * b + pass) << 16) + 26'(k), s, b);
+            found = in_flat(settled, line_of(addr));
+          end
+          if (!found) begin
+            model.fail($sformatf("bench: no false-hit line for bank %0d set %0d", b, s));
+            return;
+          end
+          window.push_back(line_of(addr));
+        end
+    $display("false_hits: %0d new lines chosen, each in the write signature with its tag held nowhere", window.size());
+
+    // Offer one store a cycle and count those taken over the window
+    step($sformatf("false_hits: %0d false-hit stores at one per cycle, bank 0 to bank 3", window.size()));
+    base = cycle_count + 2;
+    foreach (window[i])
+      push_store({window[i], 6'b0}, '1, base);
+    while (cycle_count < base + FH_LEAD)
+      @(cycle_done);
+    start = cycle_count;
+    stores0 = stores_taken;
+    wait_cycles(FH_WINDOW);
+    taken = stores_taken - stores0;
+    if (store_queue.size() == 0)
+      model.fail("bench: false-hit store queue ran dry inside the window");
+    rate = gbps(taken, cycle_count - start);
+    $display("false_hits: %0d stores taken in %0d cycles with a store offered in every cycle", taken, cycle_count - start);
+    $display("FIGURE false_hit_store_gbps %0.2f", rate);
+    if (rate < STORE_GBPS_MIN)
+      model.fail($sformatf("store throughput %0.2f GB/s under false write-signature hits, below %0.1f GB/s",
+                           rate, STORE_GBPS_MIN));
+    wait_stores_done();
+    wait_cycles(STORE_SETTLE + 4);
+
+    // Read back a sample of the new lines before the drain checks them all
+    step("false_hits: loads of the new lines, then commit and drain");
+    probes = 0;
+    for (int i = 0; i < window.size(); i += 5) begin
+      push_load({window[i], 6'b0}, random_mask());
+      probes++;
+    end
+    wait_cycles(probes + 20);
     commit_and_drain();
+  endtask
+
+  task automatic test_false_hits();
+    false_hit_stores_case();
     quiesce();
     check_status();
     check_counters();
@@ -2657,7 +2751,7 @@ module vsb_tb;
       "pipeline": test_pipeline();
       "ring": test_ring();
       "corners": test_corners();
-      "drain_stores": test_drain_stores();
+      "false_hits": test_false_hits();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
