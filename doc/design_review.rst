@@ -187,3 +187,34 @@ is settled as follows.
        younger store to the same set waits until the older one's allocation
        is decided.
      - ``test=pipeline``
+
+Sign-off findings
+-----------------
+
+The sign-off runs found one more case that changed how the banks schedule
+their ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 38 16
+
+   * - ID
+     - Failing case
+     - Resolution
+     - Covered by
+   * - S1
+     - Stores that hit a write signature, often falsely at a ``SIG_BITS`` of
+       128, read the tag ports that the write buffer's tag writes also need.
+       A store on a signature hit held back the buffered tag writes only in
+       its first cycle, so after a run of new lines the buffer filled and a
+       store lost a cycle on every tag write (70.52 GB/s of stores in
+       ``test=workload``, 31.80 GB/s in the F5 case of ``test=pipeline``).
+       While the older chunk drained, every such store lost a cycle to the
+       drain's claim and one to its yield.
+     - A store writes its tag in E3 into the first free way of its set, on
+       the port that its lookup does not read, and the write buffer keeps a
+       tag write only when that write was not possible. The drain gives a
+       bank's ports to a store that reads the tags, and takes them first only
+       after it has issued no line because of one.
+     - ``test=workload`` (``store_gbps``), ``test=pipeline`` (F1 and F5
+       rates)

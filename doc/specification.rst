@@ -281,9 +281,11 @@ E2       hash index, epoch check, tag     hash index, epoch check          hash 
          and byte-valid macros of both                                     into the collection
          valid ways read                                                   registers
 E3       write-signature hit, read        write-signature result and       read and write hits of
-         insert, tag compare, hit way's   insert, a miss in both slots     both slots, tags read on
-         line macros read                 allocates a way, a hit reads     a write hit, whole-
-                                          the tags                         signature test
+         insert, tag compare, hit way's   insert, a hit reads the tags     both slots, tags read on
+         line macros read                 of the valid ways, the tag is    a write hit, whole-
+                                          written into the first free      signature test
+                                          way, a miss in both slots
+                                          allocates that way
 E4       bank data on the way's return    tag compare, allocation or       tag confirm, abort decided
          bus into the west registers      copy, line read for a partial    and slots cleared, result
                                           mask                             applied
@@ -312,7 +314,8 @@ different banks never meet.
 ================  ==========================================================================
 Port              Users, highest priority first
 ================  ==========================================================================
-tag               load (E2, valid ways only), store (E3, on a write-signature hit), snoop
+tag               load (E2, valid ways only), store (E3, reads the valid ways on a
+                  write-signature hit and writes its tag into the first free way), snoop
                   (E3, on a write hit), write buffer (tag write), drain (tag read)
 line, both        load (E3, hit way), store (E4, partial mask or copy), write buffer (line
                   write), drain (line read)
@@ -320,26 +323,43 @@ byte-valid read   load (E2), store (E4, copy only), drain
 byte-valid write  write buffer only
 ================  ==========================================================================
 
-A store or a snoop that loses a port waits one cycle and asks again. A snoop
-that has waited 16 cycles for a tag port aborts the chunks whose write
-signature it hit, without the tag confirm, with cause ``timeout``. This is
-always safe. Writes and the drain take only cycles in which no lookup wants
-the port. A load stream that stays on one bank therefore holds back that
-bank's drain and tag writes while it lasts.
+A store at E3 uses its bank's two tag ports at once. When its write
+signature hits, it reads the ways that are valid in its set. In the same
+cycle it writes its own tag into the first free way, the way it allocates if
+the line is not held. No lookup reads a free way, so the write costs no other
+request a cycle, and a tag left in a way that the store does not take is
+never matched, because the way stays invalid. The tag read and the tag write
+of a store therefore take one cycle together, whether the signature hits or
+not. The store gives the write to the write buffer instead when a load, the
+drain or a buffered tag write has the port, when a lookup at the compare
+station is in the same set, or when the way that it allocates in the end is
+another one.
+
+The drain leaves a bank's ports to a store that reads tags there, and takes
+them first in the cycle after one in which it issued no line because of such
+a store. It goes ahead of snoops and of the compare station, and skips one
+cycle after it has held back one of them, so that neither starves. A store or
+a snoop that loses a port waits one cycle and asks again. A snoop that has
+waited 16 cycles for a tag port aborts the chunks whose write signature it
+hit, without the tag confirm, with cause ``timeout``. This is always safe.
+Buffered writes take only cycles in which no lookup wants the port. A load
+stream that stays on one bank therefore holds back that bank's drain and
+buffered writes while it lasts.
 
 Write buffer and lookup compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has a write buffer of two entries. An entry holds the set, the way,
-the slot, an optional tag write, the merged 512-bit line and the byte-valid
-write with its mask. A store whose bank buffer is full waits in E5. Entries
-retire to the macros in cycles in which their ports are free, oldest first.
+the slot, the tag write of a store that could not write its tag in E3, the
+merged 512-bit line and the byte-valid write with its mask. A store whose bank
+buffer is full waits in E5. Entries retire to the macros in cycles in which
+their ports are free, oldest first.
 
 The valid and owner flip-flops of a way are set when the way is allocated in
-E3 or E4, long before its tag reaches the macro. Every lookup (load, store and
-snoop) therefore compares its set and tag with the older stores of its bank
-that are still in a store station or in the write buffer, and takes the newest
-bytes from them, with the youngest store's masked bytes applied last. A
+E3 or E4, long before its bytes reach the macros. Every lookup (load, store
+and snoop) therefore compares its set and tag with the older stores of its
+bank that are still in a store station or in the write buffer, and takes the
+newest bytes from them, with the youngest store's masked bytes applied last. A
 store's bytes are known from E1, so this compare does not wait for its merge.
 
 While a tag write for a set and way is pending in a store station or the write
@@ -351,9 +371,9 @@ Allocation, copy on write and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A store whose line misses both slots' write signatures in E3 cannot be held,
-so it allocates a free way at once and needs only the tag write. A store that
-hits a write signature reads the tags of the valid ways in E3 and decides in
-E4:
+so it allocates a free way at once, the way whose tag it writes in that cycle.
+A store that hits a write signature reads the tags of the valid ways in E3 and
+decides in E4:
 
 * A line of the running chunk takes the store's bytes. With a partial mask
   the line is read in E4 and merged in E5, and with a full mask it is
@@ -431,11 +451,12 @@ Throughput and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each cycle the block takes one store, one load and one snoop on different
-banks. One 64-byte line per cycle at 1.11 GHz is 64 B x 1.11 GHz = 71.1 GB/s
-on each port, and the drain moves one line per cycle at the same rate while
-loads and snoops go on. Partial stores into lines that are already held read
-and then write the line macros, so a stream of them on one bank runs at one
-store per two cycles.
+banks. A store takes one cycle whether its write signature hits or not, so a
+smaller ``SIG_BITS`` raises only the false-abort rate. One 64-byte line per
+cycle at 1.11 GHz is 64 B x 1.11 GHz = 71.1 GB/s on each port, and the drain
+moves one line per cycle at the same rate while loads and snoops go on.
+Partial stores into lines that are already held read and then write the line
+macros, so a stream of them on one bank runs at one store per two cycles.
 
 The commit and drain links start with 8 credits each. The block decides to
 send in cycle *t* and the flit is on the pins in *t* + 1. A credit returned *k*
@@ -713,4 +734,11 @@ the pipeline:
   cycle in which its source way was read.
 * The drain's claim yields to any buffered write of its way, and the claimed
   line is left out of the next search.
+* A store writes its tag in E3 only in a cycle without a buffered tag write,
+  because both ways take their write data from one bus, which the retire
+  decision of that cycle selects.
+* The drain gives way to a store that needs the tags at the signature station
+  by a term of registers only (the store's signature result and the compare
+  station's state of the cycle before), so that the claim does not wait on
+  the store's grant.
 * Stale-request events reach the counters one cycle later.

@@ -375,6 +375,9 @@ module vsb
   logic [TAG_BITS-1:0]         sa_tag;
   logic [BANKS-1:0]            sa_tag_read;
   logic [BANKS-1:0]            sa_want_tags;
+  logic [BANKS-1:0]            sa_tag_write;
+  logic [BANKS-1:0]            sa_tag_need;
+  logic [BANKS-1:0]            tag_written;
   logic [BANKS-1:0]            sa_pending;
   logic                        sa_pending_way;
   logic                        sa_slot;
@@ -399,6 +402,7 @@ module vsb
 
   logic [BANKS-1:0]            sc_valid;
   logic [1:0]                  sc_kind;
+  logic                        sc_tag_done;
   logic [BANKS-1:0][5:0]       sc_set;
   logic [TAG_BITS-1:0]         sc_tag;
   logic [BANKS-1:0]            sc_dest;
@@ -420,6 +424,7 @@ module vsb
 
   logic                        drain_slot;
   logic                        drain_enable;
+  logic                        drain_missed;
   logic [BANKS-1:0][SETS-1:0]  drain_hold;
   logic [BANKS-1:0]            drain_issue;
   logic [BANKS-1:0]            drain_ready;
@@ -466,10 +471,13 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[0]),
     .sa_want_tags (sa_want_tags[0]),
+    .sa_tag_write (sa_tag_write[0]),
+    .sa_tag_need  (sa_tag_need[0]),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[0]),
     .sa_way_owner (sa_way_owner[0]),
     .tag_grant    (tag_grant[0]),
+    .tag_written  (tag_written[0]),
     .sa_pending   (sa_pending[0]),
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[0]),
@@ -488,6 +496,7 @@ module vsb
     .wb_room      (wb_room[0]),
     .sc_valid     (sc_valid[0]),
     .sc_kind      (sc_kind),
+    .sc_tag_done  (sc_tag_done),
     .sc_set       (sc_set[0]),
     .sc_tag       (sc_tag),
     .sc_dest      (sc_dest[0]),
@@ -506,6 +515,7 @@ module vsb
     .reader_owner (reader_owner[0]),
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
+    .drain_missed (drain_missed),
     .drain_hold   (drain_hold[0]),
     .drain_issue  (drain_issue[0]),
     .drain_ready  (drain_ready[0]),
@@ -541,10 +551,13 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[1]),
     .sa_want_tags (sa_want_tags[1]),
+    .sa_tag_write (sa_tag_write[1]),
+    .sa_tag_need  (sa_tag_need[1]),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[1]),
     .sa_way_owner (sa_way_owner[1]),
     .tag_grant    (tag_grant[1]),
+    .tag_written  (tag_written[1]),
     .sa_pending   (sa_pending[1]),
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[1]),
@@ -563,6 +576,7 @@ module vsb
     .wb_room      (wb_room[1]),
     .sc_valid     (sc_valid[1]),
     .sc_kind      (sc_kind),
+    .sc_tag_done  (sc_tag_done),
     .sc_set       (sc_set[1]),
     .sc_tag       (sc_tag),
     .sc_dest      (sc_dest[1]),
@@ -581,6 +595,7 @@ module vsb
     .reader_owner (reader_owner[1]),
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
+    .drain_missed (drain_missed),
     .drain_hold   (drain_hold[1]),
     .drain_issue  (drain_issue[1]),
     .drain_ready  (drain_ready[1]),
@@ -616,10 +631,13 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[2]),
     .sa_want_tags (sa_want_tags[2]),
+    .sa_tag_write (sa_tag_write[2]),
+    .sa_tag_need  (sa_tag_need[2]),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[2]),
     .sa_way_owner (sa_way_owner[2]),
     .tag_grant    (tag_grant[2]),
+    .tag_written  (tag_written[2]),
     .sa_pending   (sa_pending[2]),
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[2]),
@@ -638,6 +656,7 @@ module vsb
     .wb_room      (wb_room[2]),
     .sc_valid     (sc_valid[2]),
     .sc_kind      (sc_kind),
+    .sc_tag_done  (sc_tag_done),
     .sc_set       (sc_set[2]),
     .sc_tag       (sc_tag),
     .sc_dest      (sc_dest[2]),
@@ -656,6 +675,7 @@ module vsb
     .reader_owner (reader_owner[2]),
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
+    .drain_missed (drain_missed),
     .drain_hold   (drain_hold[2]),
     .drain_issue  (drain_issue[2]),
     .drain_ready  (drain_ready[2]),
@@ -691,10 +711,13 @@ module vsb
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[3]),
     .sa_want_tags (sa_want_tags[3]),
+    .sa_tag_write (sa_tag_write[3]),
+    .sa_tag_need  (sa_tag_need[3]),
     .sa_slot      (sa_slot),
     .sa_way_valid (sa_way_valid[3]),
     .sa_way_owner (sa_way_owner[3]),
     .tag_grant    (tag_grant[3]),
+    .tag_written  (tag_written[3]),
     .sa_pending   (sa_pending[3]),
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[3]),
@@ -713,6 +736,7 @@ module vsb
     .wb_room      (wb_room[3]),
     .sc_valid     (sc_valid[3]),
     .sc_kind      (sc_kind),
+    .sc_tag_done  (sc_tag_done),
     .sc_set       (sc_set[3]),
     .sc_tag       (sc_tag),
     .sc_dest      (sc_dest[3]),
@@ -731,6 +755,7 @@ module vsb
     .reader_owner (reader_owner[3]),
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
+    .drain_missed (drain_missed),
     .drain_hold   (drain_hold[3]),
     .drain_issue  (drain_issue[3]),
     .drain_ready  (drain_ready[3]),
@@ -801,10 +826,13 @@ module vsb
     .sa_tag         (sa_tag),
     .sa_tag_read    (sa_tag_read),
     .sa_want_tags   (sa_want_tags),
+    .sa_tag_write   (sa_tag_write),
+    .sa_tag_need    (sa_tag_need),
     .sa_slot        (sa_slot),
     .sa_way_valid   (sa_way_valid),
     .sa_way_owner   (sa_way_owner),
     .tag_grant      (tag_grant),
+    .tag_written    (tag_written),
     .sa_pending     (sa_pending),
     .sa_pending_way (sa_pending_way),
     .sb_here        (sb_here),
@@ -824,6 +852,7 @@ module vsb
     .wb_room        (wb_room),
     .sc_valid       (sc_valid),
     .sc_kind        (sc_kind),
+    .sc_tag_done    (sc_tag_done),
     .sc_set         (sc_set),
     .sc_tag         (sc_tag),
     .sc_dest        (sc_dest),
@@ -1013,6 +1042,7 @@ module vsb
     .drain_enable     (drain_enable),
     .drain_ready      (drain_ready),
     .drain_issue      (drain_issue),
+    .drain_missed     (drain_missed),
     .drain_line       (drain_line[BANKS]),
     .drain_bv         (drain_bv[BANKS]),
     .drain_tag        (drain_tag[BANKS]),

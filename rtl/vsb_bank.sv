@@ -26,10 +26,13 @@ module vsb_bank
   input  logic [TAG_BITS-1:0]  sa_tag,
   input  logic                 sa_tag_read,
   input  logic                 sa_want_tags,
+  input  logic                 sa_tag_write,
+  input  logic                 sa_tag_need,
   input  logic                 sa_slot,
   output logic [1:0]           sa_way_valid,
   output logic [1:0]           sa_way_owner,
   output logic                 tag_grant,
+  output logic                 tag_written,
   input  logic                 sa_pending,
   input  logic                 sa_pending_way,
 
@@ -52,6 +55,7 @@ module vsb_bank
   // Store at the merge station
   input  logic                 sc_valid,
   input  logic [1:0]           sc_kind,
+  input  logic                 sc_tag_done,
   input  logic [5:0]           sc_set,
   input  logic [TAG_BITS-1:0]  sc_tag,
   input  logic                 sc_dest,
@@ -76,6 +80,7 @@ module vsb_bank
   // Drain
   input  logic                 drain_slot,
   input  logic                 drain_enable,
+  input  logic                 drain_missed,
   input  logic [SETS-1:0]      drain_hold,
   input  logic                 drain_issue,
   output logic                 drain_ready,
@@ -107,6 +112,8 @@ module vsb_bank
   logic [WAYS-1:0]          tag_we;
   logic [WAYS-1:0][5:0]     tag_addr;
   logic [27:0]              tag_wdata;
+  logic [WAYS-1:0]          store_tag_read;
+  logic [WAYS-1:0]          store_tag_write;
   logic [WAYS-1:0][27:0]    tag_rdata;
   logic [WAYS-1:0]          bv_rd_en;
   logic [WAYS-1:0][5:0]     bv_rd_addr;
@@ -317,8 +324,9 @@ module vsb_bank
     .bv_wr_mask (bv_wr_mask)
   );
 
-  // Take turns between the buffer and the drain, and put both ahead of stores and
-  // snoops. A store may be waiting for the drain, so it must never hold the drain back.
+  // Take turns between the buffer and the drain, and put both ahead of snoops and of
+  // the compare station. A store may be waiting for the drain, so it must never hold
+  // the drain back for long.
   // The bank's own claim blocks its ports even when another bank's line is picked,
   // which keeps the picked issue off the store path. The claim skips the cycle after
   // one in which it held back a store or snoop, so that neither starves.
@@ -338,8 +346,16 @@ module vsb_bank
     end
   end
 
-  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && (!buffer_holds[0] || drain_turn) && !drain_yield;
-  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && (!buffer_holds[1] || drain_turn) && !drain_yield;
+  // Leave the ports to a store that reads the tags, unless the drain issued
+  // no line in the cycle before because of one. The drain can often take
+  // another bank, and the store would otherwise lose a cycle and a yield.
+  logic store_first;
+  logic drain_wait;
+
+  assign store_first = sa_tag_need && !drain_wait;
+
+  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && !store_first && (!buffer_holds[0] || drain_turn) && !drain_yield;
+  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && !store_first && (!buffer_holds[1] || drain_turn) && !drain_yield;
   assign cand_way = !cand_ready[0];
   assign cand_set = cand_way_set[cand_way];
   assign drain_claim = |cand_ready;
@@ -349,7 +365,9 @@ module vsb_bank
     if (!rst_n) begin
       drain_turn <= 1'b0;
       drain_yield <= 1'b0;
+      drain_wait <= 1'b0;
     end else begin
+      drain_wait <= store_first && (|cand_found) && drain_missed;
       if (drain_issue) begin
         drain_turn <= 1'b0;
       end else if ((|(cand_found & buffer_holds)) && !drain_yield) begin
@@ -546,7 +564,7 @@ module vsb_bank
         wb_bv_data[e] <= wb_bv_data[e] | sc_mask;
         wb_bv_mask[e] <= wb_bv_mask[e] | sc_mask;
       end else begin
-        wb_tag_pend[e] <= sc_kind != KIND_OWN;
+        wb_tag_pend[e] <= sc_kind != KIND_OWN && !sc_tag_done;
         wb_tag[e] <= sc_tag;
         wb_bv_data[e] <= (sc_kind == KIND_COPY) ? (src_bv | sc_mask) : sc_mask;
         wb_bv_mask[e] <= (sc_kind == KIND_OWN) ? sc_mask : '1;
@@ -623,16 +641,25 @@ module vsb_bank
   assign ret_line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[ld3_way];
   assign ret_data_out = ret_data_in | (ld3_hit ? ret_line : '0);
 
+  // Read the store's valid ways, and write its tag into the way that it
+  // would allocate, the first free one. The way is free, so no lookup reads
+  // it, and a store that does not take it leaves a tag that nobody matches.
+  assign store_tag_read[0] = sa_tag_read && look_valid[0][0] && !ld1_same_sa;
+  assign store_tag_read[1] = sa_tag_read && look_valid[0][1] && !ld1_same_sa;
+  assign store_tag_write[0] = sa_tag_write && !look_valid[0][0] && !ld1_read[0] && !retire_tag && !cand_ready[0];
+  assign store_tag_write[1] = sa_tag_write && look_valid[0][0] && !look_valid[0][1] && !ld1_read[1] && !retire_tag && !(drain_claim && cand_way);
+  assign tag_written = |store_tag_write;
+
   // Tag macro ports
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || (sa_tag_read && !ld1_same_sa) || (sn_tag_read && !ld1_same_sn) || (drain_issue && cand_way == 1'(w));
-      tag_we[w] = retire_tag && retire_line[w];
+      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || store_tag_read[w] || store_tag_write[w] || (sn_tag_read && !ld1_same_sn) || (drain_issue && cand_way == 1'(w));
+      tag_we[w] = (retire_tag && retire_line[w]) || store_tag_write[w];
       if (ld1_read[w]) begin
         tag_addr[w] = ld_e1_set;
       end else if (retire_tag && retire_line[w]) begin
         tag_addr[w] = wb_set[retire_idx];
-      end else if (drain_issue) begin
+      end else if (drain_issue && cand_way == 1'(w)) begin
         tag_addr[w] = cand_set;
       end else if (sa_here) begin
         tag_addr[w] = sa_set;
@@ -644,7 +671,9 @@ module vsb_bank
     end
   end
 
-  assign tag_wdata = {1'b1, wb_slot[retire_idx], wb_tag[retire_idx]};
+  // Both ways share the write data, so a store writes its tag only in a cycle
+  // without a buffered tag write, and the retire decision selects the data
+  assign tag_wdata = retire_tag ? {1'b1, wb_slot[retire_idx], wb_tag[retire_idx]} : {1'b1, sa_slot, sa_tag};
 
   // Read the lines and byte-valid words of every valid way for a partial store at
   // the compare station whenever the port is free. The store moves on only in a

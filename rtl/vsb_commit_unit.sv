@@ -64,6 +64,7 @@ module vsb_commit_unit
   output logic                                  drain_enable,
   input  logic [BANKS-1:0]                      drain_ready,
   output logic [BANKS-1:0]                      drain_issue,
+  output logic                                  drain_missed,
   input  logic [511:0]                          drain_line,
   input  logic [63:0]                           drain_bv,
   input  logic [TAG_BITS-1:0]                   drain_tag,
@@ -420,6 +421,7 @@ module vsb_commit_unit
   end
 
   assign issue_any = |drain_issue;
+  assign drain_missed = drain_enable && dr_credits != 4'd0 && !issue_any;
   // A slot without lines in the cycle before and without an issue then can't issue now,
   // so the free needs no term of this cycle's issue
   assign drain_done = slot_state[older] == SLOT_DRAINING && !has_lines_q && !issue_q && !(send_busy && send_slot == older);

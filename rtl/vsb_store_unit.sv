@@ -46,10 +46,13 @@ module vsb_store_unit
   output logic [TAG_BITS-1:0]                       sa_tag,
   output logic [BANKS-1:0]                          sa_tag_read,
   output logic [BANKS-1:0]                          sa_want_tags,
+  output logic [BANKS-1:0]                          sa_tag_write,
+  output logic [BANKS-1:0]                          sa_tag_need,
   output logic                                      sa_slot,
   input  logic [BANKS-1:0][1:0]                     sa_way_valid,
   input  logic [BANKS-1:0][1:0]                     sa_way_owner,
   input  logic [BANKS-1:0]                          tag_grant,
+  input  logic [BANKS-1:0]                          tag_written,
   output logic [BANKS-1:0]                          sa_pending,
   output logic                                      sa_pending_way,
 
@@ -73,6 +76,7 @@ module vsb_store_unit
   // Merge station at the banks
   output logic [BANKS-1:0]                          sc_valid,
   output logic [1:0]                                sc_kind,
+  output logic                                      sc_tag_done,
   output logic [BANKS-1:0][5:0]                     sc_set,
   output logic [TAG_BITS-1:0]                       sc_tag,
   output logic [BANKS-1:0]                          sc_dest,
@@ -123,6 +127,8 @@ module vsb_store_unit
   logic [511:0]                           sa_data;
   logic [63:0]                            sa_mask;
   logic                                   sa_hit_q;
+  logic                                   sa_tag_done;
+  logic                                   sa_tag_way;
 
   // Tag compare station
   logic                                   sb_valid;
@@ -136,6 +142,8 @@ module vsb_store_unit
   logic [63:0]                            sb_mask;
   logic                                   sb_alloc_way_q;
   logic [1:0]                             sb_match_held;
+  logic                                   sb_tag_done;
+  logic                                   sb_tag_way;
 
   // Merge station
   logic                                   sc_valid_q;
@@ -271,6 +279,7 @@ module vsb_store_unit
   logic [1:0]          sa_bank_ways;
   logic [1:0]          sa_bank_owners;
   logic                sa_bank_grant;
+  logic                sa_bank_written;
   logic [1:0]          sb_bank_ways;
   logic [1:0]          sb_bank_owners;
   logic [1:0]          sb_bank_match;
@@ -289,6 +298,7 @@ module vsb_store_unit
     sa_bank_ways = '0;
     sa_bank_owners = '0;
     sa_bank_grant = 1'b0;
+    sa_bank_written = 1'b0;
     sb_bank_ways = '0;
     sb_bank_owners = '0;
     sb_bank_match = '0;
@@ -300,6 +310,7 @@ module vsb_store_unit
         sa_bank_ways |= sa_way_valid[b];
         sa_bank_owners |= sa_way_owner[b];
         sa_bank_grant |= tag_grant[b];
+        sa_bank_written |= tag_written[b];
       end
       if (sb_bank_hot[b]) begin
         sb_bank_ways |= sb_way_valid[b];
@@ -385,10 +396,35 @@ module vsb_store_unit
       sa_tag_read[b] = sa_try_lookup && sa_bank_hot[b];
       sa_want_tags[b] = sa_store && !sa_zero && !sa_alloc_done && sa_first && sa_hit && sa_bank_hot[b];
       sa_pending[b] = sa_store && sa_alloc_done && sa_bank_hot[b];
+      sa_tag_write[b] = sa_store && !sa_zero && !sa_alloc_done && !sa_tag_done && !sa_order_wait && sa_bank_hot[b];
+      sa_tag_need[b] = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sb_free && sa_bank_hot[b];
     end
   end
 
   assign sa_pending_way = sa_alloc_way_q;
+
+  // Keep the way whose tag the store wrote at this station. A younger store
+  // to the set of a lookup at the compare station writes nothing, because
+  // that lookup may still allocate the way that looks free.
+  logic sa_tag_done_next;
+  logic sa_tag_way_next;
+
+  assign sa_tag_done_next = sa_tag_done || sa_bank_written;
+  assign sa_tag_way_next = sa_bank_written ? sa_way_pick : sa_tag_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sa_tag_done <= 1'b0;
+    end else begin
+      sa_tag_done <= !sa_load && sa_tag_done_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sa_bank_written) begin
+      sa_tag_way <= sa_way_pick;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -604,6 +640,8 @@ module vsb_store_unit
     sb_set_hot <= sa_set_hot;
     sb_mask <= sa_mask;
     sb_alloc_way_q <= sa_alloc_done ? sa_alloc_way_q : sa_way_pick;
+    sb_tag_done <= sa_tag_done_next;
+    sb_tag_way <= sa_tag_way_next;
   end
 
   always_ff @(posedge clk) begin
@@ -658,6 +696,7 @@ module vsb_store_unit
   always_ff @(posedge sc_clk) begin
     sc_commit <= sb_commit;
     sc_kind <= sb_kind_next;
+    sc_tag_done <= sb_tag_done && sb_tag_way == sb_dest;
     sc_bank <= sb_bank;
     sc_bank_hot <= sb_bank_hot;
     sc_line <= sb_line_q;
