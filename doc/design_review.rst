@@ -217,4 +217,5 @@ their ports.
        bank's ports to a store that reads the tags, and takes them first only
        after it has issued no line because of one.
      - ``test=workload`` (``store_gbps``), ``test=pipeline`` (F1 and F5
-       rates)
+       rates), ``test=corners`` (a tag write left to the write buffer and
+       merged into)

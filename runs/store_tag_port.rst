@@ -71,7 +71,17 @@ and 67.8 on average on both commits, so the drain rate of this workload
 depends on where the loads fall and not on the change. It stands as an open
 goal in ``signoff/pending``.
 
-The mutation check was started on commit de966c3. The unit tests were not
-run, because no leaf module that they test changed. The layout was not run
+The mutation check on commit de966c3 caught 27 of 30 mutants and 20 of 20
+control mutants, and passed. A new survivor (28) held bit 4 of the second
+buffer entry's tag at 0 when a store merges into that entry. The merge case
+of ``test=corners`` no longer reached it, because its stores now write their
+tags in E3 and the entry holds no tag write. A case was added to
+``test=corners``: on every bank and for every tag bit, two new lines of one
+set already in the write signature are stored in consecutive cycles, so that
+the second one's tag write waits in the second buffer entry, and a third
+store merges into it. The case fails on that mutant. With it the check caught
+28 of 30 and 20 of 20, the same two survivors as before (18 and 30, whose
+reasons are in ``tb/README.rst``), and lock, design and bench still pass.
+The unit tests were not run, because no leaf module that they test changed. The layout was not run
 again, so every layout figure in the README comes from the RTL before this
 change.

@@ -2298,6 +2298,52 @@ module vsb_tb;
     commit_and_drain();
   endtask
 
+  // Two new lines of one set, both already in the write signature. The second store looks up its
+  // tags behind the first store's lookup of the same set, so it may not write its tag in E3, and
+  // its tag write waits in the second entry of the bank's write buffer. A third store to the
+  // second line merges into that entry one to three cycles later.
+  task automatic buffered_tag_case();
+    bit [25:0] tag;
+    bit [ADDR_BITS-1:0] first;
+    bit [ADDR_BITS-1:0] line;
+    int bank;
+    int set;
+    int base;
+    int gap;
+    for (int k = 0; k < 2 * 26; k++) begin
+      for (bank = 0; bank < BANKS; bank++) begin
+        // Use tags of all ones but one bit, so that a lost tag bit turns later loads into misses
+        tag = 26'h3ff_ffff ^ (26'h1 << (k % 26));
+        set = k;
+        gap = (k + bank) % 3;
+        first = line_addr(tag ^ 26'h200_0000, set, bank);
+        line = line_addr(tag, set, bank);
+
+        // Put both lines into the write signature without taking a way
+        push_store(first, '0);
+        push_store(line, '0);
+        wait_stores_done();
+        wait_cycles(4);
+
+        // Store both lines in consecutive cycles
+        base = cycle_count + 4;
+        push_store(first, '1, base);
+        push_store(line, 64'h0000_0000_ffff_00ff, base + 1);
+        push_store(line, 64'h00ff_ff00_0000_ff00, base + 2 + gap);
+        push_load(line, '1, base + 8 + gap);
+        wait_stores_done();
+
+        // Load both lines once their tags are in the macros
+        wait_cycles(16);
+        push_load(line, '1);
+        push_load(first, '1);
+        wait_cycles(8);
+      end
+      if (k % 26 == 25)
+        commit_and_drain();
+    end
+  endtask
+
   // Drain of bank 2 behind a store to bank 2 that allocated a line and left the pipeline idle
   task automatic idle_store_drain_case();
     bit [7:0] tag;
@@ -2469,8 +2515,11 @@ module vsb_tb;
   endtask
 
   task automatic test_corners();
-    step("corners: partial store merged into the second buffer entry before its tag write, every bank");
+    step("corners: partial store merged into the second buffer entry of its new line, every bank");
     merge_tag_case();
+
+    step("corners: tag of a new line left to the second buffer entry and merged into, every bank and tag bit");
+    buffered_tag_case();
 
     step("corners: drain of one bank with the store pipeline idle behind a store to that bank");
     idle_store_drain_case();
