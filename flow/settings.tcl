@@ -27,15 +27,17 @@ set north_south_pin_layers {M5 M7}
 set supply_voltage 0.7
 set typical_corner TT
 set top_strap_resistance 0.01
-set macro_power_mw {fakeram7_64x256 2.0 fakeram7_64x28 0.4 fakeregfile_64x64 0.6}
+# Macro power is the macros' Liberty power at the workload's activity (3.1, 3.1 and 6.1 mW), rounded up
+set macro_power_mw {fakeram7_64x256 3.2 fakeram7_64x28 3.2 fakeregfile_64x64 6.2}
 set rail_width 0.018
 set strap_layers {M8 M9}
 set strap_width 1.6
 set strap_pitch 6.0
 set macro_strap_layer M5
-set macro_strap_width 0.120
+set macro_strap_width 0.408
 set macro_strap_pitch 1.0
-set macro_straps 2
+# The small tag and valid macros draw as much as a line macro, so they take more straps, all at the back edge
+set macro_straps {fakeram7_64x256 2 fakeram7_64x28 6 fakeregfile_64x64 6}
 set macro_strap_inset 0.5
 set macro_top_strap_pitch 4.0
 

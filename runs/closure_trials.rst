@@ -74,6 +74,54 @@ tag and byte-valid macros stand at the channel mouths, where the router
 fails most. The last row keeps the stacks at the back edge and was not routed
 in this pass, so the IR drop stays open.
 
+Layout of the store tag-port RTL
+--------------------------------
+
+The RTL change of runs/store_tag_port.rst was taken through the flow twice,
+from synthesis to the final database, at seven threads: once with the flow
+of the second row above, and once with the back-edge macro grid of the last
+row of the grid table (0.408 um straps, six at most, 4 x 4 cuts) and the
+Liberty macro power.
+
+=====================================  ====================  ====================
+Figure                                 Present macro grid    Back-edge macro grid
+=====================================  ====================  ====================
+Worst setup slack after the tree (ps)  -85.3                 -61.5
+Hold buffers at global route           41,617                681
+Worst setup slack at global route      -600.0                -525.5
+Detailed route, first pass             1,561,302             988,621
+Detailed route, at its end             911,590               118,247
+Worst setup slack at SS (ps)           -1,207.3              -521.7
+Worst hold slack (ps)                  -36.01                -40.16
+Design area (um2)                      49,099                48,595
+=====================================  ====================  ====================
+
+The first run broke down in the route stage. Its setup repair on the global
+routes left the worst path at -870 ps (a bank 3 load-stage register into a
+tag macro's address), and hold repair then found 4,604 ends at up to
+-239 ps (the snoop queue's flit registers, fed from ports) and put in 41,617
+buffers in four passes (4.4% of area in the last alone). The detailed route
+then ended after two iterations. This is a weakness of the flow: nothing
+bounds the hold repair after global routing, and one netlist can set it off
+where another does not. The second run routed as the others did, but worse
+than the old RTL's route (118,247 against 76,470 violations), with 1,125 um2
+more cells.
+
+The flow now uses the back-edge macro grid, which brings the tag macros'
+drop within the limit by the flow's check and did not set off the repair.
+
+Longer detailed route
+---------------------
+
+The route stops after six iterations. With the calibrated adjustments the
+count fell by 20% to 30% an iteration (766,744, 552,628, 356,786, 204,303,
+144,400, 115,233, 96,879 and 72,176, then 78,580 once the last repairs were
+routed). A second call of four iterations on that routed database went on
+from its wires and ended at 72,200 after 110 s (78,257, 74,677, 72,173,
+68,180), so the count levels out near 70,000 in the crowded windows and more
+iterations do not close the route. A stop on a falling count was not added,
+since the global route is not yet clean on the calibrated model.
+
 Where the cells come from
 -------------------------
 

@@ -80,3 +80,5 @@ grid_columns_trial,rtl_104751_cells,detailed_route_6_iterations,-324.68,-226501.
 ports_buffered_placer_adjusted,rtl_104751_cells,detailed_route_6_iterations,-357.35,-197397.16,-8.87,,76470,47470
 macro_grid_spread_trial,rtl_104751_cells,detailed_route_6_iterations,,,,,103159,
 setup_price_default_trial,rtl_104751_cells,detailed_route_6_iterations,-364.08,-319565.26,-3.99,,74231,
+store_tag_port_layout,rtl_103448_cells,detailed_route_2_iterations,-1207.25,-1707736.40,-36.01,20000,911590,49099
+store_tag_port_back_edge_grid,rtl_103448_cells,detailed_route_6_iterations,-521.67,-472151.48,-40.16,20000,118247,48595
