@@ -126,21 +126,21 @@ Where the cells come from
 -------------------------
 
 The route of the grid column trial (record Power grid columns on M3, tried),
-counted by the names that
-each step gives its cells (fillers and decaps left out):
+counted by the names that each step gives its cells (fillers and decaps left
+out):
 
-==========================  =======  ==========
-Cells                       Count    Area (um2)
-==========================  =======  ==========
-From synthesis, still there  99,537   15,574
-Setup repair buffers         21,867   1,768
-Hold buffers                 12,280   998
-Logic rebuilt by repair       6,330   712
-Slew and load repair          4,349   402
-Clock gate copies               349   108
-Clock tree buffers              223   57
-Taps                          2,791   81
-==========================  =======  ==========
+===========================  =======  ==========
+Cells                        Count    Area (um2)
+===========================  =======  ==========
+From synthesis, still there   99,537  15,574
+Setup repair buffers          21,867  1,768
+Hold buffers                  12,280  998
+Logic rebuilt by repair        6,330  712
+Slew and load repair           4,349  402
+Clock gate copies                349  108
+Clock tree buffers               223  57
+Taps                           2,791  81
+===========================  =======  ==========
 
 Setup repair on the band's long and detoured wires adds most, then hold. Of
 the 6,733 hold chains 3,522 start at a register (scan inputs and short
