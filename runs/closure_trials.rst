@@ -110,6 +110,21 @@ more cells.
 The flow now uses the back-edge macro grid, which brings the tag macros'
 drop within the limit by the flow's check and did not set off the repair.
 
+Clock-gate enables and the return bus
+-------------------------------------
+
+After the tree, on the store RTL with the back-edge grid, the worst setup end
+is an active-seed clock gate's enable from the port ``ld_valid`` (-60.5 ps),
+and the store stations' gate enables are within 80 ps, as on every earlier
+tree. The calibrated global route adds 450 to 500 ps to them (the route
+stage's repair starts from -594 ps at ``u_store.u_sb_gate``), and after
+detailed routing the worst ends are the drain search into
+``u_bank0.cand_way_set`` (-521.7 ps), then those enables. Both classes are
+set by the detours in the band, not by the gates' placement or their copies,
+so no change was made to the gates or the RTL for them in this pass. The same
+holds for the return bus: bank 3 into ``u_load.e4_ret_data`` went from
+-78.8 ps (sign-off on 4ac96ab) to -387.0 ps on this route.
+
 Longer detailed route
 ---------------------
 
