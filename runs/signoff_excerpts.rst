@@ -107,3 +107,18 @@ minutes, as one on e5d40a7 had in 57. Its routed-figure check::
     check_flow: pending hold -6.08 ps (listed as flow_hold)
     check_flow: pass unrouted 0 nets
     check_flow: pending drc 214776 markers (listed as flow_drc)
+
+Electrical check on the layout of 5d246af
+-----------------------------------------
+
+``signoff run signoff/vsb.toml --only electrical`` on the final database of
+the flow on commit 5d246af (1,065 s), after the ports were buffered::
+
+    OPEN  electrical   1 of 13 items passed, 1065 s
+        fail slew/func/SS: 303 pins over; worst hold235966/A 1.398 ns (at most 0.32), rebuffer37048/A 0.9013 ns (at most 0.32)
+        fail capacitance/func/SS: 2 pins over; worst rebuffer2127/Y 53.16 fF (at most 46.08), rebuffer37047/Y 52.13 fF (at most 46.08)
+        fail slew/func/TT: 165 pins over; worst hold235966/A 1.253 ns (at most 0.32), u_bank3._23257_/A 0.7423 ns (at most 0.32)
+        fail slew/func/FF: 140 pins over; worst hold235966/A 1.181 ns (at most 0.32), u_bank3._23257_/A 0.7135 ns (at most 0.32)
+
+The port item, which failed on 4ac96ab with 73 unbuffered ports, passes. The
+shift mode gives the same figures. No other check was run on this layout.
