@@ -52,6 +52,43 @@ class Layout:
         self.components = []
 
 
+# Pin shapes turned by the port's orientation, about its placed point
+TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+class PinPort:
+    def __init__(self):
+        self.shapes = []
+        self.origin = None
+        self.orient = None
+
+
+class Pin:
+    def __init__(self, name):
+        self.name = name
+        self.net = None
+        self.direction = None
+        self.use = "SIGNAL"
+        self.ports = []
+
+    def placed_shapes(self):
+        """Return (layer, box) of each shape of the placed ports, in DEF units"""
+        shapes = []
+        for port in self.ports:
+            if port.origin is None:
+                continue
+            turn = TURNS[port.orient]
+            for layer, (x0, y0, x1, y1) in port.shapes:
+                corners = (turn(x0, y0), turn(x1, y1))
+                xs = [port.origin[0] + x for x, _ in corners]
+                ys = [port.origin[1] + y for _, y in corners]
+                shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+        return shapes
+
+
 def read_settings(path):
     """Return the flow's `set name value` lines as lists of words"""
     if not os.path.isfile(path):
@@ -156,6 +193,21 @@ def parse_row(words):
         raise DefError("unparsed ROW statement: " + " ".join(words))
 
 
+def parse_units(words):
+    try:
+        return int(words[3])
+    except (IndexError, ValueError):
+        raise DefError("unparsed UNITS statement")
+
+
+def parse_die_area(words):
+    numbers = [int(w) for w in words[1:] if re.fullmatch(r"-?\d+", w)]
+    if len(numbers) != 4:
+        raise DefError("DIEAREA is not a rectangle of two points")
+    return (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+            max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))
+
+
 def read_def(path):
     """Read the header, rows and components of a DEF; stop at the end of COMPONENTS"""
     if not os.path.isfile(path):
@@ -174,16 +226,9 @@ def read_def(path):
                     break
                 layout.components.append(parse_component(words))
             elif words[0] == "UNITS":
-                try:
-                    layout.units = int(words[3])
-                except (IndexError, ValueError):
-                    raise DefError("unparsed UNITS statement")
+                layout.units = parse_units(words)
             elif words[0] == "DIEAREA":
-                numbers = [int(w) for w in words[1:] if re.fullmatch(r"-?\d+", w)]
-                if len(numbers) != 4:
-                    raise DefError("DIEAREA is not a rectangle of two points")
-                layout.die = (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
-                              max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))
+                layout.die = parse_die_area(words)
             elif words[0] == "ROW":
                 layout.rows.append(parse_row(words))
             elif words[0] == "COMPONENTS":
@@ -202,6 +247,110 @@ def read_def(path):
         raise DefError("COMPONENTS section has no END, the file is cut short")
     if len(layout.components) != declared:
         raise DefError(f"COMPONENTS declares {declared} but lists {len(layout.components)}")
+    return layout
+
+
+def points(words):
+    """Return the ( x y ) points among the words"""
+    found = []
+    for index, word in enumerate(words):
+        if word == "(":
+            found.append((int(words[index + 1]), int(words[index + 2])))
+    return found
+
+
+def parse_pin(words):
+    """- name + NET net ... [+ PORT] + LAYER layer pt pt ... + PLACED pt orient"""
+    if len(words) < 2 or words[0] != "-":
+        raise DefError("unparsed pin statement: " + " ".join(words[:8]))
+    pin = Pin(words[1])
+
+    # Split the statement at its plus signs
+    groups = []
+    for word in words[2:]:
+        if word == "+":
+            groups.append([])
+        elif groups:
+            groups[-1].append(word)
+
+    port = None
+    for group in groups:
+        if not group:
+            continue
+        key = group[0]
+        try:
+            if key == "NET":
+                pin.net = group[1]
+            elif key == "DIRECTION":
+                pin.direction = group[1]
+            elif key == "USE":
+                pin.use = group[1]
+            elif key == "PORT":
+                port = PinPort()
+                pin.ports.append(port)
+            elif key in ("LAYER", "POLYGON", "PLACED", "FIXED", "COVER"):
+                if port is None:
+                    port = PinPort()
+                    pin.ports.append(port)
+                corners = points(group)
+                if key in ("PLACED", "FIXED", "COVER"):
+                    port.origin = corners[0]
+                    port.orient = group[group.index(")") + 1]
+                    if port.orient not in TURNS:
+                        raise ValueError
+                elif len(corners) >= 2:
+                    xs = [x for x, _ in corners]
+                    ys = [y for _, y in corners]
+                    port.shapes.append((group[1], (min(xs), min(ys), max(xs), max(ys))))
+                else:
+                    raise ValueError
+        except (IndexError, ValueError):
+            raise DefError(f"unparsed {key} of pin {pin.name}: " + " ".join(group[:12]))
+    return pin
+
+
+def read_pins(path):
+    """Read the units, the die and the PINS section of a DEF; stop at the end of PINS"""
+    if not os.path.isfile(path):
+        raise DefError(f"DEF {path} not found")
+    layout = Layout()
+    layout.pins = []
+    declared = None
+    finished = False
+    with open(path, errors="replace") as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                layout.units = parse_units(words)
+            elif words[0] == "DIEAREA":
+                layout.die = parse_die_area(words)
+            elif words[0] == "PINS":
+                try:
+                    declared = int(words[1])
+                except (IndexError, ValueError):
+                    raise DefError("unparsed PINS count")
+                break
+
+        # Read on from the same place, statement by statement
+        for words in statements(lines):
+            if not words:
+                continue
+            if words == ["END", "PINS"]:
+                finished = True
+                break
+            layout.pins.append(parse_pin(words))
+    if layout.units is None:
+        raise DefError("no UNITS DISTANCE MICRONS statement")
+    if layout.die is None:
+        raise DefError("no DIEAREA statement")
+    if declared is None:
+        raise DefError("no PINS section")
+    if not finished:
+        raise DefError("PINS section has no END, the file is cut short")
+    if len(layout.pins) != declared:
+        raise DefError(f"PINS declares {declared} but lists {len(layout.pins)}")
     return layout
 
 
