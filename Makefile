@@ -20,7 +20,8 @@ PLACE_SCRIPTS = flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
 .PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
-  clock_report hold_estimate ir_drop grid_report image layout_image congestion_map ci-flow signoff clean FORCE
+  clock_report hold_estimate ir_drop grid_report image layout_image \
+  pin_order congestion_map ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -191,6 +192,10 @@ $(BUILD)/final.def: $(BUILD)/final.odb ;
 layout_image: $(LAYOUT_DEF) scripts/layout_picture.py scripts/def_reader.py
 	@mkdir -p doc/images
 	$(PIN) python3 scripts/layout_picture.py $(LAYOUT_DEF) doc/images/layout.png
+
+# Pin order for the chip's floorplan, from the same DEF
+pin_order: $(LAYOUT_DEF) scripts/pin_order.py scripts/def_reader.py
+	$(PIN) python3 scripts/pin_order.py $(LAYOUT_DEF) doc/pin_order.csv
 
 # Share of each signal layer's tracks in the band that the power grid takes
 GRID_STAGE ?= place
