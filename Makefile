@@ -21,7 +21,7 @@ LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
 .PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
   clock_report hold_estimate ir_drop grid_report image layout_image \
-  pin_order congestion_map ci-flow signoff clean FORCE
+  macro_placement pin_order congestion_map ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -193,7 +193,10 @@ layout_image: $(LAYOUT_DEF) scripts/layout_picture.py scripts/def_reader.py
 	@mkdir -p doc/images
 	$(PIN) python3 scripts/layout_picture.py $(LAYOUT_DEF) doc/images/layout.png
 
-# Pin order for the chip's floorplan, from the same DEF
+# Macro placement and pin order for the chip's floorplan, from the same DEF
+macro_placement: $(LAYOUT_DEF) scripts/macro_placement.py scripts/def_reader.py flow/settings.tcl
+	$(PIN) python3 scripts/macro_placement.py $(LAYOUT_DEF) doc/macro_placement.csv
+
 pin_order: $(LAYOUT_DEF) scripts/pin_order.py scripts/def_reader.py
 	$(PIN) python3 scripts/pin_order.py $(LAYOUT_DEF) doc/pin_order.csv
 
