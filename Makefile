@@ -21,7 +21,7 @@ LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
 .PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
   clock_report hold_estimate ir_drop grid_report image layout_image \
-  macro_placement pin_order congestion_map ci-flow signoff clean FORCE
+  macro_placement macro_placement_fault pin_order pin_order_fault congestion_map ci-flow signoff clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -199,6 +199,41 @@ macro_placement: $(LAYOUT_DEF) scripts/macro_placement.py scripts/def_reader.py 
 
 pin_order: $(LAYOUT_DEF) scripts/pin_order.py scripts/def_reader.py
 	$(PIN) python3 scripts/pin_order.py $(LAYOUT_DEF) doc/pin_order.csv
+
+# Each script must fail, for the reason given, on a copy of the DEF with one fault or on a missing DEF
+BROKEN_DEF = $(BUILD)/broken_def
+
+define expect_def_fail
+	expect_def_fail() { script=$$1; case=$$2; reason=$$3; log=$(BROKEN_DEF)/$$script.$$case.log; def=$(BROKEN_DEF)/$$script.$$case.def; \
+	  if [ $$case != def_missing ]; then $(PIN) python3 tests/cases/break_def.py $(LAYOUT_DEF) $$def $$case || exit 1; fi; \
+	  $(PIN) python3 scripts/$$script.py $$def > $$log 2>&1; code=$$?; \
+	  grep "FAIL" $$log; rm -f $$def; \
+	  if [ $$code -ne 0 ] && grep -q -- "$$reason" $$log; then echo "$$script: $$case failed as it must"; \
+	  else echo "$$script: $$case was not caught (exit $$code, log $$log)"; status=1; fi; }
+endef
+
+macro_placement_fault: $(LAYOUT_DEF) scripts/macro_placement.py scripts/def_reader.py tests/cases/break_def.py
+	@mkdir -p $(BROKEN_DEF); status=0; \
+	$(expect_def_fail); \
+	expect_def_fail macro_placement macro_removed "found 31 macros, expected 32"; \
+	expect_def_fail macro_placement macro_unnamed "u_bank1.u_way0.u_bytes.u_macro has no bank, way and part"; \
+	expect_def_fail macro_placement part_missing "bank 0 way 1 has no tag macro"; \
+	expect_def_fail macro_placement def_missing "DEF .* not found"; \
+	if [ $$status -eq 0 ]; then echo "macro_placement_fault: every broken DEF was caught"; fi; \
+	exit $$status
+
+pin_order_fault: $(LAYOUT_DEF) scripts/pin_order.py scripts/def_reader.py tests/cases/break_def.py
+	@mkdir -p $(BROKEN_DEF); status=0; \
+	$(expect_def_fail); \
+	expect_def_fail pin_order load_swapped "load lane 0: ld_hit\[0\] at .* um is not north of ld_data\[7\]"; \
+	expect_def_fail pin_order store_east "store port off the west edge: st_valid (east)"; \
+	expect_def_fail pin_order port_twice "port dr_valid appears 2 times"; \
+	expect_def_fail pin_order bit_missing "bus sn_flit\[255:0\] lacks bit 100"; \
+	expect_def_fail pin_order port_unplaced "port cm_credit is not placed"; \
+	expect_def_fail pin_order port_unknown "port spare_out belongs to no interface"; \
+	expect_def_fail pin_order def_missing "DEF .* not found"; \
+	if [ $$status -eq 0 ]; then echo "pin_order_fault: every broken DEF was caught"; fi; \
+	exit $$status
 
 # Share of each signal layer's tracks in the band that the power grid takes
 GRID_STAGE ?= place
