@@ -111,6 +111,33 @@ the middle and the drain pins north and south of them. The LEF gives every
 pin's position, and the core's load unit should be laid out in the same lane
 order so that its 576 return wires run straight.
 
+``doc/pin_order.csv`` lists every signal port in order along its edge, west
+and east from south to north, north and south from west to east. Each port
+has its interface, direction and layer, and the position of its centre in um
+from the south or west end of the edge. ``make pin_order`` writes the file
+from the final DEF, and it fails without writing it when an interface stands
+off its edge, a port is missing or listed twice, or the load pins leave the
+lane order. The file in the repository comes from the final DEF of the flow on
+commit d2b2ad1, whose RTL and flow are those of commit 5d246af.
+
+Macro placement
+---------------
+
+The 32 macros stand in two mirrored rows, way 0 along the north edge and
+way 1 along the south edge, with banks 0 to 3 from west to east and the spine
+between banks 1 and 2. In each bank-way the two line macros face a pin channel
+between them, and the tag and byte-valid macros stand on either side of the
+channel's mouth towards the band between the rows.
+
+``doc/macro_placement.csv`` gives each macro's instance, master, bank, way
+and part, the lower-left corner of its placed outline in um from the block's
+lower-left corner, its DEF orientation and its halo, inside which no cell is
+placed. ``make macro_placement`` writes the file from the final DEF, and it
+fails without writing it unless it finds exactly 32 macros, each named with
+its bank, way and part, and every bank-way holds its two line macros, its tag
+macro and its byte-valid macro. The file in the repository comes from the
+same run as the pin order.
+
 Power
 -----
 
