@@ -13,6 +13,12 @@ set netlist [env_or SLACK_NETLIST build/flow/final.v]
 set sdc [env_or SLACK_SDC constraints/vsb_func.sdc]
 set paths_file [env_or SLACK_PATHS ""]
 
+# Check setup at the slow corner or hold at the fast one, one corner a session.
+# A session with both corners loaded mixes their clock latencies and can hide hold misses.
+set corner [env_or SLACK_CORNER $slow_corner]
+set delay [expr {$corner eq $fast_corner ? "min" : "max"}]
+set check [expr {$delay eq "min" ? "hold" : "setup"}]
+
 # Only a development run may go without parasitics
 set estimate [expr {[env_or SLACK_ESTIMATE 0] eq "1"}]
 set spef [env_or SLACK_SPEF [expr {$estimate ? "" : "build/flow/final.spef"}]]
@@ -23,14 +29,14 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
-# Read the slow corner's views, as the flow picks them
-proc read_libraries {} {
-  global platform_dir slow_corner macro_masters
+# Read one corner's views, as the flow picks them
+proc read_libraries {corner} {
+  global platform_dir macro_masters
   foreach flavour {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${slow_corner}_nldm_*.lib*]]
+      set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
       if {![llength $found]} {
-        error "no $group $flavour $slow_corner Liberty in $platform_dir/lib/NLDM"
+        error "no $group $flavour $corner Liberty in $platform_dir/lib/NLDM"
       }
       read_liberty [lindex $found 0]
     }
@@ -40,10 +46,11 @@ proc read_libraries {} {
   }
 }
 
-# Find the worst setup path end of a query, or nothing
+# Find the worst path end of a query for the corner's check, or nothing
 proc worst_end {args} {
+  global delay
   set worst ""
-  foreach path_end [find_timing_paths -path_delay max {*}$args] {
+  foreach path_end [find_timing_paths -path_delay $delay {*}$args] {
     if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
       set worst $path_end
     }
@@ -53,10 +60,10 @@ proc worst_end {args} {
 
 # Print one figure and keep its full path
 proc figure {label covers path_end} {
-  global failures paths_file
+  global failures paths_file delay check corner
   if {$path_end eq ""} {
     puts [format "  %-28s none       %s" $label $covers]
-    lappend failures "$label: no constrained path found"
+    lappend failures "$label: no constrained $check path at $corner"
     return
   }
   set slack [get_property $path_end slack]
@@ -65,21 +72,24 @@ proc figure {label covers path_end} {
   puts [format "  %-28s %8s ps  %s" $label [ps $slack] $covers]
   puts [format "  %-28s             worst from %s to %s" "" $start $end]
   if {$slack < 0} {
-    lappend failures "$label: [ps $slack] ps"
+    lappend failures "$label: [ps $slack] ps $check at $corner"
   }
   if {$paths_file ne ""} {
     sta::redirect_file_append_begin $paths_file
-    puts "# $label: $covers"
-    report_checks -path_delay max -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
+    puts "# $label, $check at $corner: $covers"
+    report_checks -path_delay $delay -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1
     sta::redirect_file_end
   }
 }
 
 proc measure {} {
-  global netlist spef sdc estimate banks paths_file
+  global netlist spef sdc estimate banks paths_file corner check slow_corner fast_corner
 
   # Check the inputs
+  if {$corner ni [list $slow_corner $fast_corner]} {
+    error "corner $corner is neither $slow_corner for setup nor $fast_corner for hold"
+  }
   foreach {kind path} [list netlist $netlist constraints $sdc] {
     if {![file isfile $path]} {
       error "$kind $path not found"
@@ -101,8 +111,8 @@ proc measure {} {
   }
 
   # Read the design
-  puts "bank_slack: reading the $::slow_corner libraries"
-  read_libraries
+  puts "bank_slack: reading the $corner libraries for $check"
+  read_libraries $corner
   puts "bank_slack: reading $netlist"
   read_verilog $netlist
   link_design vsb
@@ -159,7 +169,7 @@ proc measure {} {
   puts "bank_slack: [llength $sources] start cells, all in u_bank0..u_bank[expr {$banks - 1}], so every path into the return registers crosses the return bus"
 
   # Time each bank onto the return bus
-  puts "bank_slack: setup slack at $::slow_corner, [expr {$routed ? "parasitics of [file tail $spef], propagated clocks" : {no parasitics, ideal clocks}}]"
+  puts "bank_slack: $check slack at $corner, [expr {$routed ? "parasitics of [file tail $spef], propagated clocks" : {no parasitics, ideal clocks}}]"
   for {set bank 0} {$bank < $banks} {incr bank} {
     set cells [get_cells -quiet u_bank$bank.*]
     if {![llength $cells]} {
@@ -205,8 +215,8 @@ if {[llength $failures]} {
   exit 1
 }
 if {$estimate} {
-  puts "bank_slack: PASS as a development run only; the make target reads the routed netlist and SPEF"
+  puts "bank_slack: PASS for $check at $corner as a development run only; the make target reads the routed netlist and SPEF"
   exit 0
 }
-puts "bank_slack: PASS, no negative slack from the banks to the load port"
+puts "bank_slack: PASS, no negative $check slack at $corner from the banks to the load port"
 exit 0
