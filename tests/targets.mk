@@ -23,10 +23,11 @@ STA_RUN = timeout $(TARGETS_TIMEOUT) taskset -c $(TARGETS_CPUS) sta -threads $(T
 
 # Run one script into its log, copy its own lines into the report and note a failure.
 # The shell function takes a name, then the command; it sets status=1 on a failure.
+# A name may end in a suffix after a dot (bank_slack.FF), which the script's own lines leave out.
 define targets_step
 	run_step() { name=$$1; shift; echo "targets: $$name"; \
 	  "$$@" > $(1)/$$name.log 2>&1; code=$$?; \
-	  grep -E "^($$name:|  )" $(1)/$$name.log | tee -a $(1)/report.txt; \
+	  grep -E "^($${name%%.*}:|  )" $(1)/$$name.log | tee -a $(1)/report.txt; \
 	  if [ $$code -eq 0 ]; then echo "== $$name: passed" | tee -a $(1)/report.txt; \
 	  else echo "== $$name: FAILED (exit $$code, log $(1)/$$name.log)" | tee -a $(1)/report.txt; status=1; fi; \
 	  echo >> $(1)/report.txt; }
@@ -41,8 +42,10 @@ targets:
 	run_step slvt_share $(TARGETS_PYTHON) scripts/slvt_share.py $(TARGETS_DEF); \
 	run_step utilization $(TARGETS_PYTHON) scripts/utilization.py $(TARGETS_DEF); \
 	run_step load_latency $(TARGETS_PYTHON) scripts/load_latency.py $(TARGETS_BENCH_LOG); \
-	run_step bank_slack env SLACK_NETLIST=$(TARGETS_NETLIST) SLACK_SPEF=$(TARGETS_SPEF) SLACK_SDC=$(TARGETS_SDC) \
-	  SLACK_PATHS=$(TARGETS_DIR)/bank_slack_paths.rpt $(STA_RUN) scripts/bank_slack.tcl; \
+	for corner in SS FF; do \
+	  run_step bank_slack.$$corner env SLACK_CORNER=$$corner SLACK_NETLIST=$(TARGETS_NETLIST) SLACK_SPEF=$(TARGETS_SPEF) \
+	    SLACK_SDC=$(TARGETS_SDC) SLACK_PATHS=$(TARGETS_DIR)/bank_slack_paths_$$corner.rpt $(STA_RUN) scripts/bank_slack.tcl; \
+	done; \
 	echo "targets: report in $(TARGETS_DIR)/report.txt"; \
 	exit $$status
 
@@ -55,8 +58,10 @@ targets-dev:
 	run_step slvt_share $(TARGETS_PYTHON) scripts/slvt_share.py $(TARGETS_DEV_DEF); \
 	run_step utilization $(TARGETS_PYTHON) scripts/utilization.py $(TARGETS_DEV_DEF); \
 	run_step load_latency $(TARGETS_PYTHON) scripts/load_latency.py $(TARGETS_BENCH_LOG); \
-	run_step bank_slack env SLACK_ESTIMATE=1 SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SDC=$(TARGETS_SDC) \
-	  SLACK_PATHS=$(TARGETS_DEV_DIR)/bank_slack_paths.rpt $(STA_RUN) scripts/bank_slack.tcl; \
+	for corner in SS FF; do \
+	  run_step bank_slack.$$corner env SLACK_CORNER=$$corner SLACK_ESTIMATE=1 SLACK_NETLIST=$(TARGETS_DEV_NETLIST) \
+	    SLACK_SDC=$(TARGETS_SDC) SLACK_PATHS=$(TARGETS_DEV_DIR)/bank_slack_paths_$$corner.rpt $(STA_RUN) scripts/bank_slack.tcl; \
+	done; \
 	echo "targets-dev: report in $(TARGETS_DEV_DIR)/report.txt"; \
 	exit $$status
 
@@ -82,7 +87,7 @@ targets-fault:
 	expect_fail latency_missing_bank "bank 3 has no figure" $(TARGETS_PYTHON) scripts/load_latency.py tests/cases/latency_missing_bank.txt; \
 	expect_fail bank_slack_missing_spef "FAIL, cannot measure: parasitics .* not found" \
 	  env SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SPEF=$(TARGETS_FAULT_DIR)/absent.spef $(STA_RUN) scripts/bank_slack.tcl; \
-	expect_fail bank_slack_negative "FAIL, u_bank0 -> e4_ret: -" \
+	expect_fail bank_slack_negative "FAIL, u_bank0 -> e4_ret: -[0-9.]* ps setup at SS" \
 	  env SLACK_ESTIMATE=1 SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SDC=tests/cases/bank_slack_tight.sdc $(STA_RUN) scripts/bank_slack.tcl; \
 	if [ $$status -eq 0 ]; then echo "targets-fault: every script failed as it must"; \
 	else echo "targets-fault: a script passed a bad input"; fi; \
