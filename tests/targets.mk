@@ -89,6 +89,9 @@ targets-fault:
 	  env SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SPEF=$(TARGETS_FAULT_DIR)/absent.spef $(STA_RUN) scripts/bank_slack.tcl; \
 	expect_fail bank_slack_negative "FAIL, u_bank0 -> e4_ret: -[0-9.]* ps setup at SS" \
 	  env SLACK_ESTIMATE=1 SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SDC=tests/cases/bank_slack_tight.sdc $(STA_RUN) scripts/bank_slack.tcl; \
+	expect_fail bank_slack_hold "FAIL, u_bank0 -> e4_ret: -[0-9.]* ps hold at FF; .*u_bank3 -> e4_ret: -[0-9.]* ps hold at FF" \
+	  env SLACK_CORNER=FF SLACK_ESTIMATE=1 SLACK_NETLIST=$(TARGETS_DEV_NETLIST) SLACK_SDC=tests/cases/bank_slack_hold_tight.sdc \
+	  $(STA_RUN) scripts/bank_slack.tcl; \
 	if [ $$status -eq 0 ]; then echo "targets-fault: every script failed as it must"; \
 	else echo "targets-fault: a script passed a bad input"; fi; \
 	exit $$status
