@@ -90,6 +90,16 @@ ring         north  ring_clk    1.6 ns    register ring
 Budgets apply in both directions of an interface. Test pins have none and are
 timed in the shift-mode constraints.
 
+The load data comes from one of four banks, and each bank reaches the load
+unit's return registers (``e4_ret_data`` and ``e4_ret_valid``) over its own
+length of the return bus. The hand-off gives, for each bank, the worst routed
+setup slack at the slow corner (SS) and the worst routed hold slack at the
+fast corner (FF) on these paths. It gives the same two figures for the load
+unit's stages from the return registers to the ``ld_data`` and ``ld_hit``
+pins, which every bank shares. Every figure must be non-negative.
+``make targets`` measures them on the extracted final database, one corner to
+a timing session, and writes the worst paths to ``build/targets/``.
+
 Pins
 ----
 
