@@ -136,7 +136,7 @@ $(HANDOFF)/vsb.gds: $(BUILD)/final.gds flow/handoff.tcl
 	$(LAYOUT_ENV) HANDOFF_CORNER=SS HANDOFF_MODE=func $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/func.log 2>&1 || { tail -20 $(HANDOFF)/func.log; exit 1; }
 	$(LAYOUT_ENV) HANDOFF_CORNER=SS HANDOFF_MODE=shift FLOW_SDC=constraints/vsb_shift.sdc $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/shift.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/shift.log; exit 1; }
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  $(LAYOUT_ENV) FLOW_SDC=$(HANDOFF)/views.sdc HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_LIBERTY=1 $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF)/liberty_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/liberty_$$corner.log; exit 1; }; \
 	done

@@ -30,7 +30,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Cap the hold buffers, because on a netlist whose global-route timing breaks down this repair
+# once put in 41,617 of them
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
 
 # Update the routes of the repaired nets. The repair's cells may leave a little overflow,
@@ -39,12 +42,9 @@ global_route -end_incremental
 check_placement
 save_stage route_global
 
-# Route in detail and count the markers that remain. The band is too crowded for the
-# router to converge (909,208 violations after the first pass, 189,094 after six
-# iterations of 4 to 8 minutes each), so the route stops after a fixed count of
-# iterations, which keeps the run the same on every machine.
-set route_iterations 6
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+# Route in detail until the router's own stop: it rests once two starts in a row leave as many
+# violations as the start before them, so the count no longer falls
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 save_stage route_detailed
 set markers 0
 if {[file exists $build_dir/route_drc.rpt]} {
