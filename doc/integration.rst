@@ -108,18 +108,23 @@ Edge          Pins                                                    Count
 ============  ======================================================  =====
 west          store, load and abort                                   1,325
 east          snoop, commit and drain                                 1,184
-north         ring, ``ring_clk``, ``ring_rst_n``, scan chain 31       38
-south         ``clk``, ``rst_n``, ``scan_en``, scan chains 0 to 30    65
+north         ring, ``ring_clk``, ``ring_rst_n``                      36
+south         ``clk``, ``rst_n``, ``scan_en``, scan chains 0 to 31    67
 ============  ======================================================  =====
 
-West and east pins are on M4 and M6, and north and south pins on M5 and M7.
-On the west edge the load pins stand in the middle, in front of the band
-between the macro rows, in the load unit's lane order that the interface
-specification gives (lane 0 at the south). The store and abort pins stand
-north and south of them. On the east edge the snoop and commit pins stand in
-the middle and the drain pins north and south of them. The LEF gives every
-pin's position, and the core's load unit should be laid out in the same lane
-order so that its 576 return wires run straight.
+The west pins stand on every M4 track between 61 and 125 um from the south
+corner, in front of the band between the macro rows: first the load pins, in
+the load unit's lane order that the interface specification gives (lane 0 at
+the south), then the store and abort pins north of them. The east pins are on
+M4 and M6, where the pin placer put them along the whole edge near their
+logic, with the drain's data in the middle. The north and south pins stand in
+the spine between banks 1 and 2, on M5 and M7. The core's load unit should be
+laid out in the same lane order so that its 576 return wires run straight.
+
+The specification plans a pin on every second track at most, the store and
+abort pins in front of the rows, and chain 31 on the north edge. A layout
+with that plan routed with twice the violations (runs/pins_and_mouths_trials.rst),
+so the block keeps the denser order.
 
 ``doc/pin_order.csv`` lists every signal port in order along its edge, west
 and east from south to north, north and south from west to east. Each port
@@ -127,8 +132,7 @@ has its interface, direction and layer, and the position of its centre in um
 from the south or west end of the edge. ``make pin_order`` writes the file
 from the final DEF, and it fails without writing it when an interface stands
 off its edge, a port is missing or listed twice, or the load pins leave the
-lane order. The file in the repository comes from the final DEF of the flow on
-commit d2b2ad1, whose RTL and flow are those of commit 5d246af.
+lane order.
 
 Macro placement
 ---------------

@@ -604,6 +604,12 @@ the east edge the snoop and commit pins stand in the band's span, and the
 drain pins in front of the rows, the low half of the line south and the high
 half north.
 
+The layout does not follow this plan. Laid out this way the block routed with
+twice the violations of the flow's own pin order, which puts the store and
+abort pins north of the load pins in the band's span, every pin on a track of
+its own, and chain 31 with the other chains in the spine on the south edge
+(runs/pins_and_mouths_trials.rst).
+
 Power grid
 ~~~~~~~~~~
 

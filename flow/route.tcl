@@ -31,8 +31,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Cap the hold buffers, because on a netlist whose global-route timing breaks down this repair
-# once put in 41,617 of them
+# Stop the flow if hold repair runs away. On a netlist whose global-route timing broke down it once
+# put in 41,617 buffers (27% of the cells), where the flow's layouts take about 12,500 (8%).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
 

@@ -22,8 +22,6 @@ set tap_distance 20.0
 # Pins
 set west_east_pin_layers {M4 M6}
 set north_south_pin_layers {M5 M7}
-set north_pin_span 40.0
-set south_pin_span 120.0
 
 # Power grid
 set supply_voltage 0.7
@@ -66,6 +64,6 @@ set clock_wire_layer M5
 set hold_margin 5
 
 # Routing
-set route_hold_buffer_percent 2
+set route_hold_buffer_percent 15
 set route_adjustments {M2 0.4 M3 0.2 M4 0.3 M5 0.15 M6 0.35 M7 0.15}
 set filler_cells {DECAP*_ASAP7_75t_R FILLER*_ASAP7_75t_R}

@@ -82,3 +82,6 @@ macro_grid_spread_trial,rtl_104751_cells,detailed_route_6_iterations,,,,,103159,
 setup_price_default_trial,rtl_104751_cells,detailed_route_6_iterations,-364.08,-319565.26,-3.99,,74231,
 store_tag_port_layout,rtl_103448_cells,detailed_route_2_iterations,-1207.25,-1707736.40,-36.01,20000,911590,49099
 store_tag_port_back_edge_grid,rtl_103448_cells,detailed_route_6_iterations,-521.67,-472151.48,-40.16,20000,118247,48595
+route_to_router_stop,rtl_103448_cells,detailed_route_router_stop,-528.00,-490867.99,-40.72,20000,56535,48595
+pins_as_planned_trial,rtl_103448_cells,detailed_route_router_stop,-512.40,-1046127.38,-13.70,20000,108405,47548
+mouth_keepouts_shallow_trial,rtl_103448_cells,detailed_route_router_stop,-553.94,-835767.23,-2.09,20000,679106,47076

@@ -121,4 +121,22 @@ the flow on commit 5d246af (1,065 s), after the ports were buffered::
         fail slew/func/FF: 140 pins over; worst hold235966/A 1.181 ns (at most 0.32), u_bank3._23257_/A 0.7135 ns (at most 0.32)
 
 The port item, which failed on 4ac96ab with 73 unbuffered ports, passes. The
-shift mode gives the same figures. No other check was run on this layout.
+shift mode gives the same figures.
+
+IR drop on the layout of 5d246af
+--------------------------------
+
+``signoff run signoff/vsb.toml --only ir`` on the final database of the clean
+CI run on commit d2b2ad1, whose flow is that of 5d246af, with the small
+macros fed through back-edge stacks of 4 x 4 cuts (1,475 s)::
+
+    pass drop/VDD: 2.1794 % (at most 2.5), 15.3 mV at clkbuf_leaf_10_clk (5.184, 185.49)
+    pass drop/VSS: 1.626 % (at most 2.5), 11.4 mV at u_bank2.u_way1.u_tag.u_macro (250.501, 50.088)
+    fail pending/*: nothing fails under the pending row vsb:ir: remove the row
+    note: static, with ideal supplies: VDD over its 186 pin shapes on M9; VSS over its 183 pin shapes on M9
+
+The drop is within the limit on both rails, so the ``vsb:ir`` row was taken
+out of ``signoff/pending``. On 4ac96ab the tag macros had read 8.65% and
+14.9%. The worst VDD point is now a clock buffer in the strip west of the
+north row, the farthest from the straps over the band. The supplies are
+ideal at the M9 straps, so the chip's own drop down to them comes on top.
