@@ -255,6 +255,7 @@ ci-flow:
 	$(MAKE) check_floorplan || status=1; \
 	signoff run signoff/vsb.toml --early $(BUILD)/place.def --out build/signoff/early || status=1; \
 	FLOW_BUILD=$(BUILD) CHECK_PENDING=signoff/pending tclsh scripts/check_flow.tcl || status=1; \
+	python3 scripts/slvt_share.py $(BUILD)/final.def || status=1; \
 	cat $(BUILD)/stage_times.txt; \
 	exit $$status
 

@@ -179,20 +179,39 @@ chains. Chain lengths are in the scan run's record in runs/.
 Delivered views
 ---------------
 
-``make handoff`` builds the views from the routed database and writes them to
-``build/flow/handoff/``.
+``make handoff`` builds the views from the final routed database and writes
+them to ``build/flow/handoff/``. Nothing built is kept in the repository.
 
-=================  ==============================================================
+=================  ==================================================================
 View               Content
-=================  ==============================================================
-GDS                merged layout with the macros' and cells' layouts
-LEF                abstract with pins, obstructions on M1 to M7 and the M8 and M9
+=================  ==================================================================
+``vsb.gds``        the routed layout merged with the kit's cell layouts. The fakeram
+                   macros have no layout in the kit, so they stay empty cells of the
+                   right name, and the chip's GDS must take them from the memories'
+                   own source.
+``vsb.lef``        abstract with the pins, obstructions on M1 to M7 and the M8 and M9
                    straps
-Liberty            timing model at the slow and the fast corner
-netlist            the routed Verilog netlist, with scan
-SPEF               extracted parasitics at each corner
-SDC                constraints for ``func`` and for ``shift``
-=================  ==============================================================
+``vsb_SS.lib``,    timing models in functional mode at the slow, typical and fast
+``vsb_TT.lib``,    corners, each written in a session that had only its own corner's
+``vsb_FF.lib``     libraries loaded, from the functional constraints without their
+                   driving cells, whose delay the model would add into every arc
+``vsb.v``          the routed netlist with its scan flops, clock tree, taps, fillers
+                   and decaps
+``vsb.spef``       parasitics of the routed wires, one extraction with the kit's
+                   rules, which every corner uses
+``vsb_func.sdc``,  the constraints of each mode as the timing session resolved them
+``vsb_shift.sdc``  at the slow corner
+=================  ==================================================================
 
-The Liberty timing rests on the macros' typical-only model, derated by 10%,
-and is therefore an estimate for every path through a macro.
+The timing models hold the ports' setup, hold and clock-to-output arcs to
+``clk`` and ``ring_clk``, and the clocks' insertion delay. They leave out the
+shift mode (scan timing is given by ``vsb_shift.sdc`` and the netlist), every
+path inside the block, the crossings between the two clock domains, which the
+block synchronizes itself, and any power figure. The timing through a macro
+rests on the macros' typical-only model, derated by 10%, and is an estimate
+at every corner.
+
+The router leaves metal as near as 6 nm to the die's edge in 878 places, so
+the block must not abut another block or a wire of the chip's without the
+spacing of the layer in between. A halo of one track of each layer is
+enough.

@@ -23,22 +23,48 @@ if {[file exists $build_dir/route_congestion.rpt]} {
 }
 puts "flow: global route leaves $overflow_edges gcell edges over capacity"
 
+# Hold the built tree as it is through the repairs on global routes. Once legalization moved
+# one of its leaf buffers, the net above it was routed again round the crowded band, its
+# leaves came 160 ps late, and hold repair padded thousands of paths against that detour.
+set clock_nets {}
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![$master isSequential] && ![$master isBlock]} {
+      $inst setPlacementStatus FIRM
+      incr clock_cells
+    }
+  }
+}
+set_dont_touch [get_nets $clock_nets]
+puts "flow: held [llength $clock_nets] clock nets and $clock_cells tree cells through the repairs"
+
 # Repair timing on the global routes and update the routes of what changed
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Swap no threshold voltages here, because on these wires the repair holds on to its swaps and
+# took the SLVT share from 18% to 34%, past the specification's 28%
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 
 # Stop the flow if hold repair runs away. On a netlist whose global-route timing broke down it once
-# put in 41,617 buffers (27% of the cells), where the flow's layouts take about 12,500 (8%).
+# put in 41,617 buffers (27% of the cells), where it now takes about 2,000 (1.3%).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
 
 # Update the routes of the repaired nets. The repair's cells may leave a little overflow,
 # which detailed routing is left to take up, so the count is reported and not enforced.
 global_route -end_incremental
+unset_dont_touch [get_nets $clock_nets]
 check_placement
 save_stage route_global
 

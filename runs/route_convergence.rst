@@ -87,9 +87,9 @@ The curve of that run: 988,621, 657,688, 427,541, 381,402, 277,254, 217,630,
 stop. The worst setup end is still the drain search into
 ``u_bank0.cand_way_set``.
 
-The route stage's hold repair after global routing put in about 15,000
-buffers in this run, as in the run before it, and on one earlier netlist
-41,617. It now stops the flow with an error if it passes 15% of the cells
+The route stage's hold repair after global routing put in 14,957 buffers in
+this run, as in the run before it, and on one earlier netlist 41,617 (record
+Clock tree held through the repairs on global routes has the cause). It now stops the flow with an error if it passes 15% of the cells
 (``route_hold_buffer_percent``); a first try at 2% stopped this netlist. The router's verdict agrees with
 the calibrated global route: the band needs more room than the outline gives
 it at this cell area. That is followed in the record Mouth keep-outs, tried.

@@ -85,3 +85,5 @@ store_tag_port_back_edge_grid,rtl_103448_cells,detailed_route_6_iterations,-521.
 route_to_router_stop,rtl_103448_cells,detailed_route_router_stop,-528.00,-490867.99,-40.72,20000,56535,48595
 pins_as_planned_trial,rtl_103448_cells,detailed_route_router_stop,-512.40,-1046127.38,-13.70,20000,108405,47548
 mouth_keepouts_shallow_trial,rtl_103448_cells,detailed_route_router_stop,-553.94,-835767.23,-2.09,20000,679106,47076
+route_tree_held,rtl_103448_cells,detailed_route_router_stop,-394.96,-362400.85,-12.88,20000,90921,47517
+route_tree_held_no_vt_swap,rtl_103448_cells,detailed_route_router_stop,-437.34,-503265.24,-19.30,20000,65242,47513
