@@ -246,8 +246,8 @@ grid_report: $(BUILD)/$(GRID_STAGE).odb
 congestion_map: $(BUILD)/global_route.odb
 	python3 scripts/congestion_map.py $(BUILD)/global_route.def $(BUILD)/congestion_map.csv $(BUILD)/congestion.png 2.5
 
-# Flow at full size through detailed routing to the final netlist, the floorplan check, the early sign-off and the
-# routed-figure check.
+# Flow at full size through detailed routing to the final netlist, the floorplan check, the early sign-off, the
+# routed-figure check and the SLVT share of the final layout.
 # Every step runs, so that one failure does not hide the next, and the target fails if any did.
 ci-flow:
 	@rm -f $(BUILD)/stage_times.txt; status=0; \

@@ -90,15 +90,38 @@ ring         north  ring_clk    1.6 ns    register ring
 Budgets apply in both directions of an interface. Test pins have none and are
 timed in the shift-mode constraints.
 
-The load data comes from one of four banks, and each bank reaches the load
+Load path by bank
+-----------------
+
+A load's data comes from one of four banks, and each bank reaches the load
 unit's return registers (``e4_ret_data`` and ``e4_ret_valid``) over its own
-length of the return bus. The hand-off gives, for each bank, the worst routed
-setup slack at the slow corner (SS) and the worst routed hold slack at the
-fast corner (FF) on these paths. It gives the same two figures for the load
-unit's stages from the return registers to the ``ld_data`` and ``ld_hit``
-pins, which every bank shares. Every figure must be non-negative.
-``make targets`` measures them on the extracted final database, one corner to
-a timing session, and writes the worst paths to ``build/targets/``.
+length of the return bus. Without contention every bank answers in the same
+number of cycles, counted by the testbench from the load on the port to its
+``ld_hit`` (bench ``test=workload``, figures ``load_latency_bank0`` to
+``load_latency_bank3``). Bank 3, at the east end, is the farthest from the
+load port on the west edge.
+
+The table gives the worst routed slack on each bank's paths into the return
+registers, setup at the slow corner (SS) and hold at the fast corner (FF),
+measured by ``make targets`` on the extracted final database of the flow on
+commit 1e5125e, one corner to a timing session. The worst paths are written
+to ``build/targets/``. Every figure must be non-negative for the hand-off,
+and the setup figures are not: this route still has shorts, and the figures
+are those of an unfinished route.
+
+======  ==============  ================  ===============
+Bank    Load latency    Setup at SS (ps)  Hold at FF (ps)
+======  ==============  ================  ===============
+0       5 cycles        -37.0             +17.9
+1       5 cycles        -143.2            +67.7
+2       5 cycles        -195.6            +177.1
+3       5 cycles        -281.2            +230.9
+======  ==============  ================  ===============
+
+The load unit's own stage from the return registers to the ``ld_data`` and
+``ld_hit`` output registers, which every bank shares, has +332.6 ps of setup
+and +15.3 ps of hold, and the paths from those registers to the pins miss
+their output budget by 44.1 ps at SS and hold with +29.0 ps at FF.
 
 Pins
 ----
@@ -161,11 +184,13 @@ M7 for signals, so the chip must not route over it below M8.
 
 The specification's limit for static IR drop is 2.5% on each rail. In a
 hierarchy that limit is shared between the levels, because their drops add.
-The block is signed off with the whole 2.5% measured from its own straps, so
-the chip team must budget the drop of its grid down to those straps on top of
-the block's figure and set the split. The block's figure is given in runs/,
-from the macros' powers (2.0 mW per 64x256, 0.4 mW per 64x28 and 0.6 mW per
-64x64, which are estimates) and the cells' power at the workload's activity.
+Sign-off feeds the block ideally at its 186 VDD and 183 VSS strap shapes on
+M9 and measures 2.18% on VDD (worst at a clock buffer in the strip west of
+the north row) and 1.63% on VSS (worst at a tag macro), at the workload's
+activity with the macros at their Liberty power (runs/signoff_excerpts.rst).
+That leaves the chip 0.32% on VDD and 0.87% on VSS for its own grid down to
+the block's straps, if the 2.5% is to hold from the bumps. The grid is fed
+only from above, so the chip grid should reach every M9 strap of the block.
 
 Scan
 ----
@@ -215,3 +240,15 @@ The router leaves metal as near as 6 nm to the die's edge in 878 places, so
 the block must not abut another block or a wire of the chip's without the
 spacing of the layer in between. A halo of one track of each layer is
 enough.
+
+What is open
+------------
+
+The block is not signed off. The detailed route of the band between the
+macro rows does not converge (65,242 router violations where the router
+stops), so the routed timing (setup -411.0 ps at SS, hold -17.5 ps at FF on
+scan inputs), the slew of 144 pins, and the DRC, LVS and parasitics of the
+views come from a route that still has shorts. Every timing figure of the
+views and of the tables above is therefore provisional. The drain port's
+throughput in the bench's workload is 67.93 GB/s against 71.0 GB/s. The
+README and ``signoff/pending`` give each open item with its cause.

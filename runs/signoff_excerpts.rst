@@ -140,3 +140,45 @@ out of ``signoff/pending``. On 4ac96ab the tag macros had read 8.65% and
 14.9%. The worst VDD point is now a clock buffer in the strip west of the
 north row, the farthest from the straps over the band. The supplies are
 ideal at the M9 straps, so the chip's own drop down to them comes on top.
+
+Clean CI run on commit 1e5125e
+------------------------------
+
+``.ci/run`` on a clean clone of commit 1e5125e, with an empty home, passed in
+31 minutes 43 seconds. The flow took 723 s to route at eight threads, and
+its routed figures equal those of the run that the README quotes::
+
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  mutants      2 of 2 items passed, 267 s
+    check_flow: pending setup -437.34 ps (listed as flow_setup)
+    check_flow: pending hold -19.30 ps (listed as flow_hold)
+    check_flow: pass unrouted 0 nets
+    check_flow: pending drc 65242 markers (listed as flow_drc)
+    slvt_share: PASS, SLVT share 19.23% of 143763 standard cells, the specification's limit is 28%
+
+Coverage is 99.4% of lines and 97.5% of branches, and the mutants 28 of 30
+and 20 of 20, as before, since the RTL has not changed.
+
+Slack and electrical limits on the layout of 1e5125e
+----------------------------------------------------
+
+``signoff run signoff/vsb.toml --only slack,electrical -j 2`` on the final
+database of the flow on commit 1e5125e (1,464 s)::
+
+    OPEN  electrical   7 of 13 items passed, 1462 s
+        fail slew/func/SS: 144 pins over; worst rebuffer49681/A 0.5365 ns (at most 0.32), hold219112/A 0.5292 ns (at most 0.32)
+        fail slew/func/TT: 75 pins over; worst rebuffer49681/A 0.4876 ns (at most 0.32), rebuffer53116/A 0.464 ns (at most 0.32)
+        fail slew/func/FF: 53 pins over; worst rebuffer49681/A 0.4647 ns (at most 0.32), rebuffer53116/A 0.456 ns (at most 0.32)
+    OPEN  slack        27 of 36 items passed, 1464 s
+        fail setup/func/SS: -0.41096 ns (at least 0), u_store.sa_set_hot[44]$_DFF_P_/QN to
+        clone_1_u_store_g_sa_data_2__u_gate_u_cell/ENA; 3792 of 46613 endpoints miss, by 404.9 ns in all
+        fail output_setup/func/SS: -0.089005 ns (at least 0), u_store.sa_data[158]$_DFF_P_/QN to scan_out[4]; 15 of 1518 endpoints miss
+        fail hold/func/SS: -0.009121 ns (at least 0), u_load.ld_data[328]$_SDFF_PP0_/QN to u_bank0.line_owner[8]$_SDFF_PP0_/SI; 1 of 46611 endpoints miss
+        fail setup/func/TT: -0.082329 ns (at least 0), u_store.sa_mask[5]$_DFF_P_/QN to clone_1_u_store_g_sa_data_2__u_gate_u_cell/ENA; 211 of 46613 endpoints miss
+        fail hold/func/FF: -0.017521 ns (at least 0), u_store.sb_mask[38]$_DFF_P_/QN to u_store.sa_mask[46]$_DFF_P_/SI; 100 of 46611 endpoints miss
+
+The shift mode gives the same slew and hold figures. Against the layout of
+5d246af the slew misses fell from 303 to 144 pins at SS and the capacitance
+misses are gone. Sign-off's setup at SS (-411.0 ps) is 26 ps better than the
+flow's own (-437.3 ps). Its worst hold miss (-17.5 ps at FF) is a scan
+input, and the flow's own hold figure is -19.30 ps.
