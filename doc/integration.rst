@@ -232,7 +232,10 @@ The timing models hold the ports' setup, hold and clock-to-output arcs to
 ``clk`` and ``ring_clk``, and the clocks' insertion delay. They leave out the
 shift mode (scan timing is given by ``vsb_shift.sdc`` and the netlist), every
 path inside the block, the crossings between the two clock domains, which the
-block synchronizes itself, and any power figure. The timing through a macro
+block synchronizes itself, and any power figure. The writer also drops the
+constraints' path exceptions that name a ``-to`` point, which here are the
+clock-to-clock delay limits between ``clk`` and ``ring_clk``. Those paths
+start and end inside the block, so no port arc is missing for them. The timing through a macro
 rests on the macros' typical-only model, derated by 10%, and is an estimate
 at every corner.
 
