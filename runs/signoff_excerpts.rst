@@ -182,3 +182,28 @@ The shift mode gives the same slew and hold figures. Against the layout of
 misses are gone. Sign-off's setup at SS (-411.0 ps) is 26 ps better than the
 flow's own (-437.3 ps). Its worst hold miss (-17.5 ps at FF) is a scan
 input, and the flow's own hold figure is -19.30 ps.
+
+Routing, DRC, LVS and parasitics on the layout of 1e5125e
+---------------------------------------------------------
+
+``signoff run signoff/vsb.toml --only routing,parasitics,lvs,drc -j 4`` on
+the final database and GDS of the flow on commit 1e5125e::
+
+    OPEN  lvs          5 of 7 items passed, 344 s
+        fail shorts: 1317 shorts: ld_data[258] to net28990, _046928_ to sn_addr[37], ... and 1312 more
+        fail opens: 1 of 149691 nets open: net17974 (u_bank3._18241_/A3 on M1 at 307.125 103.005 um does not reach u_bank3._17259_/A3)
+    OPEN  parasitics   0 of 3 items passed, 1353 s
+        fail SS: 1 of 149655 loaded nets have no or partial parasitics (unrouted or open?): net17974
+    OPEN  routing      3 of 44 items passed, 3272 s
+        fail opens: 1 of 149689 signal nets open: net17974
+        fail rules/Corner_Spacing/M4: 442 in .../routing/violations.txt
+    OPEN  drc          3 of 12 items passed, 3424 s
+        fail rule/M4.S.2: 2693 of 'Min. horizontal spacing between M4 : 40nm'
+        fail rule/M5.S.2: 1045 of 'Min. vertical spacing between M5 : 40nm'
+        fail rule/V6.S.1-2-3: 487 of 'Min. spacing between V6 : 45nm'
+
+The routing check lists 67,921 violations in all, close to the router's own
+count of 65,242. Of the 649 V6 spacing markers in the windows that the DRC
+deck ran, 622 lie in the band and the other 27 at single signal vias over the
+north row near the middle channels, so none is in the macros' via arrays. On
+4ac96ab the same checks had found 1,668 shorts and 2 open nets.
