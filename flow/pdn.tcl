@@ -50,4 +50,15 @@ foreach master_name $macro_masters {
   macro_grid $master_name {MY R180} left
 }
 
+# Reach the byte-valid macros, which lie on their side with upright M4 stripes, from M8 straps across them
+set flat_master [[ord::get_db] findMaster fakeregfile_64x64]
+set flat_depth [expr {[$flat_master getWidth] / double($dbu)}]
+set flat_pitch [expr {min($macro_top_strap_pitch, $flat_depth / 2)}]
+set flat_width [expr {$flat_pitch / 4}]
+define_pdn_grid -macro -name fakeregfile_64x64_flat -orient {R90 R270} -cells fakeregfile_64x64 -grid_over_boundary
+add_pdn_stripe -grid fakeregfile_64x64_flat -layer M8 -width $flat_width -pitch $flat_pitch \
+  -offset [expr {$flat_pitch / 4 - $flat_width / 2}]
+add_pdn_connect -grid fakeregfile_64x64_flat -layers {M4 M8} -max_rows 4 -max_columns 4 -cut_pitch {0.1 0.1}
+add_pdn_connect -grid fakeregfile_64x64_flat -layers {M8 M9} -cut_pitch 0.114
+
 pdngen
