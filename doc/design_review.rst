@@ -219,3 +219,75 @@ their ports.
      - ``test=workload`` (``store_gbps``), ``test=pipeline`` (F1 and F5
        rates), ``test=corners`` (a tag write left to the write buffer and
        merged into)
+
+Review of the flat byte-valid macros
+------------------------------------
+
+Laying the byte-valid macros flat (commit 255151b) was reviewed the same way
+by a reviewer who had no part in the change, on its trial layout and on the
+flow run of the commit itself (runs/valid_macros_flat.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R1
+     - Turned, the macro's 208 pins lie on one M4 track 96 nm apart, and the
+       router leaves about 785 markers at each macro's pin row (6,677 of the
+       20,085 positioned markers), where the upright macros had at most 16.
+     - serious
+     - Open. The flat macros are kept, because the band's markers fell from
+       about 65,000 to 13,408 and setup from -437 to -330 ps. M4 stubs across
+       the track did not clear the pin rows.
+     - runs/valid_macros_flat.rst, ``flow_drc`` and ``vsb:routing`` in the
+       pending list
+   * - R2
+     - In the south row the grid generator dropped one VSS strap of each flat
+       macro (19 stacks instead of 38) and cut the line macro's outer strap,
+       because the two 1 um straps would have run 0.58 um apart. Every stack
+       passes one V5 cut. An IR analysis outside sign-off put the south
+       macros at 1.84 to 2.02% on VSS, against 0.35 to 0.39% upright.
+     - serious
+     - Open on commit 255151b. In a floorplan trial, a micron of gap to the
+       line macro and straps half a micron inside the flat macro kept all
+       four straps of every flat macro and the line macros' straps whole.
+     - sign-off ``ir``, runs/valid_macros_flat.rst
+   * - R3
+     - The read-data pins sit at the macro's end away from the mouth, 13.5 to
+       19.5 um further from the band's middle. The 512 read nets grew from
+       40,965 to 61,467 um, and the worst byte-valid read slack fell from 77.8
+       to 18.1 ps (estimated wires), still met.
+     - minor
+     - Open on commit 255151b. The mirrored orientations (FW, FE) put the
+       read data at the mouth's end, in the same trial.
+     - sign-off ``slack``
+   * - R4
+     - The trial's placement put the north macros 10 to 46 nm inside their
+       mouths, and its figures were not those of the commit.
+     - minor
+     - The record gives the trial and the commit's own run apart.
+     - runs/valid_macros_flat.rst, ``make check_floorplan``
+   * - R5
+     - The record's marker counts left out the entries without a position,
+       its area claim and strap count were wrong.
+     - minor
+     - Corrected in the record.
+     - runs/valid_macros_flat.rst
+   * - R6
+     - The macro placement file, the IR figures of the integration notes and
+       the grid paragraph of the specification were stale.
+     - minor
+     - The placement file is written again from the release run's final
+       database, and the integration notes take its IR figures.
+     - ``make macro_placement``
+   * - R7
+     - The grid script still built upright grids for the byte-valid macro,
+       which match no instance.
+     - minor
+     - Open on commit 255151b, removed in the same trial.
+     - the floorplan log

@@ -104,7 +104,7 @@ load port on the west edge.
 The table gives the worst routed slack on each bank's paths into the return
 registers, setup at the slow corner (SS) and hold at the fast corner (FF),
 measured by ``make targets`` on the extracted final database of the flow on
-commit 1e5125e, one corner to a timing session. The worst paths are written
+commit 255151b, one corner to a timing session. The worst paths are written
 to ``build/targets/``. Every figure must be non-negative for the hand-off,
 and the setup figures are not: this route still has shorts, and the figures
 are those of an unfinished route.
@@ -112,16 +112,16 @@ are those of an unfinished route.
 ======  ==============  ================  ===============
 Bank    Load latency    Setup at SS (ps)  Hold at FF (ps)
 ======  ==============  ================  ===============
-0       5 cycles        -37.0             +17.9
-1       5 cycles        -143.2            +67.7
-2       5 cycles        -195.6            +177.1
-3       5 cycles        -281.2            +230.9
+0       5 cycles        -91.0             +19.2
+1       5 cycles        -106.6            +70.9
+2       5 cycles        -142.3            +164.5
+3       5 cycles        -241.6            +220.3
 ======  ==============  ================  ===============
 
 The load unit's own stage from the return registers to the ``ld_data`` and
-``ld_hit`` output registers, which every bank shares, has +332.6 ps of setup
-and +15.3 ps of hold, and the paths from those registers to the pins miss
-their output budget by 44.1 ps at SS and hold with +29.0 ps at FF.
+``ld_hit`` output registers, which every bank shares, has +342.6 ps of setup
+and +32.6 ps of hold, and the paths from those registers to the pins meet
+their output budget with +7.3 ps at SS and hold with +27.0 ps at FF.
 
 Pins
 ----
@@ -164,7 +164,9 @@ The 32 macros stand in two mirrored rows, way 0 along the north edge and
 way 1 along the south edge, with banks 0 to 3 from west to east and the spine
 between banks 1 and 2. In each bank-way the two line macros face a pin channel
 between them, and the tag and byte-valid macros stand on either side of the
-channel's mouth towards the band between the rows.
+channel's mouth towards the band between the rows. The byte-valid macros are
+turned a quarter turn (DEF orientation W in the north row and E in the south
+row), so that they lie flat along the row with their pins facing the band.
 
 ``doc/macro_placement.csv`` gives each macro's instance, master, bank, way
 and part, the lower-left corner of its placed outline in um from the block's
@@ -239,7 +241,7 @@ start and end inside the block, so no port arc is missing for them. The timing t
 rests on the macros' typical-only model, derated by 10%, and is an estimate
 at every corner.
 
-The router leaves metal as near as 6 nm to the die's edge in 878 places, so
+The router leaves metal as near as 6 nm to the die's edge in 994 places, so
 the block must not abut another block or a wire of the chip's without the
 spacing of the layer in between. A halo of one track of each layer is
 enough.
@@ -248,10 +250,11 @@ What is open
 ------------
 
 The block is not signed off. The detailed route of the band between the
-macro rows does not converge (65,242 router violations where the router
-stops), so the routed timing (setup -411.0 ps at SS, hold -17.5 ps at FF on
-scan inputs), the slew of 144 pins, and the DRC, LVS and parasitics of the
-views come from a route that still has shorts. Every timing figure of the
+macro rows does not converge (20,172 router violations where the router
+stops on commit 255151b, a third of them at the byte-valid macros' pin rows),
+so the routed timing (setup -330.4 ps at SS and hold -6.4 ps in the flow's own
+timing), the slew, and the DRC, LVS and parasitics of the views come from a
+route that still has shorts. Every timing figure of the
 views and of the tables above is therefore provisional. The drain port's
 throughput in the bench's workload is 67.93 GB/s against 71.0 GB/s. The
 README and ``signoff/pending`` give each open item with its cause.

@@ -562,6 +562,16 @@ mouth at the band edge, never across it, with their pins toward their bank
 logic. A macro across the mouth would close M1 to M4 there and leave only M5
 and M7, 385 + 289 = 674 tracks at 18.5 um, for 1,042 nets.
 
+The tag macro (14.63 x 6 um) stands upright on one side of the mouth. The
+byte-valid macro (8.36 x 28 um) lies on its side on the other, 28 um along the
+row and 8.36 um deep, with its pins facing the band. Upright, the eight
+byte-valid macros reached 28 um into the 92 um band, and since the north and
+south ones stood on alternate sides of their channels, every east-west net
+had to pass the 36 um between their tips. Flat, they leave at least 73 um of
+the band clear at every column. Their pins then lie along one M4 track, 96 nm
+apart, and the router has not yet reached them cleanly
+(runs/valid_macros_flat.rst).
+
 Band
 ~~~~
 
@@ -616,7 +626,9 @@ Power grid
 The grid has rails on M1 and M2, straps on M8 and M9, and via stacks between
 them that also reach the macros' M4 supply pins. Over the macro rows the
 stacks are single-cut and on track, at a few points near each macro's back
-edge. Wide landing pads on M6 would take the tracks that the band's
+edge. A byte-valid macro lies flat with its M4 supply stripes running
+north-south, so M8 straps cross it and stacked vias join them to every
+stripe along its length. Wide landing pads on M6 would take the tracks that the band's
 east-west buses spill onto over the rows. A row is 46.8 / 0.064 = 731 M6 tracks
 high. The single-cut stacks leave about 670 of them free, where wide pads left
 426 to 487. The global route with the grid in gives the real M6 use over the

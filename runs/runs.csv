@@ -87,3 +87,7 @@ pins_as_planned_trial,rtl_103448_cells,detailed_route_router_stop,-512.40,-10461
 mouth_keepouts_shallow_trial,rtl_103448_cells,detailed_route_router_stop,-553.94,-835767.23,-2.09,20000,679106,47076
 route_tree_held,rtl_103448_cells,detailed_route_router_stop,-394.96,-362400.85,-12.88,20000,90921,47517
 route_tree_held_no_vt_swap,rtl_103448_cells,detailed_route_router_stop,-437.34,-503265.24,-19.30,20000,65242,47513
+valid_flat_trial,rtl_103448_cells,detailed_route_router_stop,-341.77,-245751.58,-10.57,13703,17148,47812
+valid_flat_stubs_trial,rtl_103448_cells,detailed_route_router_stop,,,,,12328,
+mouth_14um_trial,rtl_103448_cells,route_global,-630.76,,-30.52,16034,,
+valid_flat,rtl_103448_cells,detailed_route_router_stop,-330.44,-330239.85,-6.42,13776,20172,47625
