@@ -111,11 +111,15 @@ keep_out $row_x0 0 $row_x1 [expr {$row_y(1) + $macro_height(line) + $macro_halo}
 set layout(0) {MY R0 tag west R0 down}
 set layout(1) {R180 MX tag east R180 up}
 
-# Lay each byte-valid macro flat along the row's band edge on the other side of the mouth, pins facing the band.
+# Lay each byte-valid macro flat along the row's band edge on the other side of the mouth, pins facing the band
+# and read data at the mouth's end.
 # Standing upright beside the mouths, the eight of them cut the band to the 36 um between their tips, where the route failed.
-set valid_orient(0) R90
-set valid_orient(1) R270
+set valid_orient(0) MXR90
+set valid_orient(1) MYR90
 set valid_length $macro_height(valid)
+# Leave a micron to the line macro. Its outer M8 strap reaches 0.2 um past its edge, and the kit wants 1 um between
+# two such straps, so the grid would otherwise cut it where the byte-valid macro's straps run beside it.
+set valid_gap 1.0
 set valid_depth $macro_width(valid)
 set mouth_depth $macro_height(valid)
 
@@ -146,14 +150,14 @@ foreach way {0 1} {
       set edge [expr {$row_y(0) - $macro_halo}]
       set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(0) - $macro_height(tag)}] $tag_orient $direction]
       keep_out $halo_x0 [expr {$y - $macro_halo}] $halo_x1 $edge
-      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(0) - $valid_depth}] $valid_orient($way) down east]
+      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(0) - $valid_gap - $valid_depth}] $valid_orient($way) down east]
       keep_out [expr {$valid_x - $macro_halo}] [expr {$y - $macro_halo}] [expr {$valid_x + $valid_length + $macro_halo}] $edge
       keep_out $channel_x0 [expr {$edge - $mouth_depth}] $channel_x1 $edge
     } else {
       set edge [expr {$row_y(1) + $macro_height(line) + $macro_halo}]
       set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(1) + $macro_height(line)}] $tag_orient $direction]
       keep_out $halo_x0 $edge $halo_x1 [expr {$y + $macro_height(tag) + $macro_halo}]
-      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(1) + $macro_height(line)}] $valid_orient($way) up west]
+      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(1) + $macro_height(line) + $valid_gap}] $valid_orient($way) up west]
       keep_out [expr {$valid_x - $macro_halo}] $edge [expr {$valid_x + $valid_length + $macro_halo}] [expr {$y + $valid_depth + $macro_halo}]
       keep_out $channel_x0 $edge $channel_x1 [expr {$edge + $mouth_depth}]
     }

@@ -36,8 +36,8 @@ set strap_pitch 6.0
 set macro_strap_layer M5
 set macro_strap_width 0.408
 set macro_strap_pitch 1.0
-# The small tag and valid macros draw as much as a line macro, so they take more straps, all at the back edge
-set macro_straps {fakeram7_64x256 2 fakeram7_64x28 6 fakeregfile_64x64 6}
+# The small tag macro draws as much as a line macro, so it takes more straps, all at the back edge
+set macro_straps {fakeram7_64x256 2 fakeram7_64x28 6}
 set macro_strap_inset 0.5
 set macro_top_strap_pitch 4.0
 
