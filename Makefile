@@ -169,12 +169,18 @@ ir_drop: $(BUILD)/place.odb
 check_floorplan: $(BUILD)/place.odb
 	$(LAYOUT_ENV) CHECK_DB=$(BUILD)/place.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The same check must fail on a design with one macro turned
+# The same check must fail on a design with one line macro turned, and on one with a byte-valid macro back in the band
 check_floorplan_fault: $(BUILD)/place.odb
-	CHECK_SOURCE_DB=$(BUILD)/place.odb CHECK_DB=$(BUILD)/place_flipped.odb $(PNR_RUN) tests/cases/floorplan_flipped_macro.tcl
-	@if $(LAYOUT_ENV) CHECK_DB=$(BUILD)/place_flipped.odb $(PNR_RUN) scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan_fault: the check passed a turned macro"; exit 1; \
-	else echo "check_floorplan_fault: the check failed as it must"; fi
+	@status=0; for case in flipped_macro:macro_orientation valid_in_band:macro_mouth; do \
+	  name=$${case%%:*}; check=$${case##*:}; \
+	  CHECK_SOURCE_DB=$(BUILD)/place.odb CHECK_DB=$(BUILD)/place_$$name.odb $(PNR_RUN) tests/cases/floorplan_$$name.tcl \
+	    > $(BUILD)/check_floorplan_$$name.log 2>&1 || { tail -5 $(BUILD)/check_floorplan_$$name.log; exit 1; }; \
+	  if $(LAYOUT_ENV) CHECK_DB=$(BUILD)/place_$$name.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_$$name.txt 2>&1; then \
+	    echo "check_floorplan_fault: $$name passed the check"; status=1; \
+	  elif grep -q "^FAIL $$check:" $(BUILD)/check_floorplan_$$name.txt; then \
+	    echo "check_floorplan_fault: $$name fails $$check as it must"; \
+	  else echo "check_floorplan_fault: $$name failed, but not at $$check"; status=1; fi; \
+	done; exit $$status
 
 # Layout picture, drawn four times larger so the cells show, then shrunk to stay under 150 KB
 image: $(BUILD)/place.odb

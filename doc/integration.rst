@@ -163,10 +163,9 @@ Macro placement
 The 32 macros stand in two mirrored rows, way 0 along the north edge and
 way 1 along the south edge, with banks 0 to 3 from west to east and the spine
 between banks 1 and 2. In each bank-way the two line macros face a pin channel
-between them, and the tag and byte-valid macros stand on either side of the
-channel's mouth towards the band between the rows. The byte-valid macros are
-turned a quarter turn (DEF orientation W in the north row and E in the south
-row), so that they lie flat along the row with their pins facing the band.
+between them. The tag macro stands beside the channel's mouth towards the
+band between the rows, and the byte-valid macro stands upright in the channel
+at the die's edge. The rows run to the die's west and east edges.
 
 ``doc/macro_placement.csv`` gives each macro's instance, master, bank, way
 and part, the lower-left corner of its placed outline in um from the block's

@@ -525,15 +525,19 @@ The outline is a rectangle of about 2:1 with its long side east-west, first
 x 33.25 = 266 um, four channels of about 18.5 um take 74 um, and a 10 um
 margin at each end for port logic gives 266 + 74 + 20 = 360 um.
 
-The outline is fixed at RTL freeze so that the cells take 63% of the area that
-macros and halos leave. The keep-outs at 18.5 um channels are the two macro
+The outline was fixed at RTL freeze at 371.25 x 185.76 um, so that the cells
+took 63% of the area that macros and halos leave. The floorplan now takes it
+from the settings and shares its width between the line macros, the spine and
+the channels. The keep-outs at 18.5 um channels are the two macro
 rows with their 1 um halo, 2 x 342 x 47.8 = 32,700 um2, and the eight groups
 at the channel mouths (tag and byte-valid macros with halo, and the mouth
 between them), 8 x 899 = 7,190 um2. That leaves 64,800 - 39,890 = 24,910 um2,
 which holds 15,690 um2 of cells at 63%, about 0.18 um2 per cell at 86,000
 cells. The floorplan script measures the synthesized cells with each flip-flop
-at its scan twin's area, widens the channels until the outline reaches 2:1 at
-63%, and reports the result. The first synthesis gives the figure (see runs/).
+at its scan twin's area, widened the channels until the outline reached 2:1
+at 63%, and reported the result. The first synthesis gave the figure (see
+runs/). The rows now run to the die's west and east edges, without the end
+margins, so each channel is (371.25 - 266 - 8) / 4 = 24.31 um wide.
 Signals use M1 to M7, and M8 and M9 carry power.
 
 Macro rows and channels
@@ -557,20 +561,26 @@ and M7 over the macros' pin edges relieve the channel, which is kept free of
 cells as part of the macro halo. The congestion map of the first global route
 sets the final width.
 
-The tag and byte-valid macros of each bank-way stand beside the channel's
-mouth at the band edge, never across it, with their pins toward their bank
-logic. A macro across the mouth would close M1 to M4 there and leave only M5
-and M7, 385 + 289 = 674 tracks at 18.5 um, for 1,042 nets.
+The tag macro (14.63 x 6 um) of each bank-way stands beside the channel's
+mouth at the band edge, never across it, with its pins toward its bank logic,
+0.9 um off the line macro so that its corner pin can be reached and its M8
+straps keep the kit's 1 um from the line macro's outer strap. A macro across
+the mouth would close M1 to M4 there and leave only M5 and M7, 385 + 289 = 674
+tracks at 18.5 um, for 1,042 nets.
 
-The tag macro (14.63 x 6 um) stands upright on one side of the mouth. The
-byte-valid macro (8.36 x 28 um) lies on its side on the other, 28 um along the
-row and 8.36 um deep, with its pins facing the band. Upright, the eight
-byte-valid macros reached 28 um into the 92 um band, and since the north and
-south ones stood on alternate sides of their channels, every east-west net
-had to pass the 36 um between their tips. Flat, they leave at least 73 um of
-the band clear at every column. Their pins then lie along one M4 track, 96 nm
-apart, and the router has not yet reached them cleanly
-(runs/valid_macros_flat.rst).
+The byte-valid macro (8.36 x 28 um) stands upright in the channel's outer end,
+at the die's edge, with its 208 pins facing west. Beside it the channel keeps
+8.9 um on its pin side and 7.0 um on the other. Along its 28 um those take the
+pins of the line macros beside it, 1,042 x 28 / 46.8 = 623, and its own 208,
+831 nets on 15.95 x 64.2 = 1,024 tracks (81%), and at the mouth the 1,250 nets
+of all three take 80% of the channel's 1,561 tracks. The floorplan script
+checks both figures. The macro first stood beside the mouth and reached 28 um
+into the 92 um band, and with the north and south ones on alternate sides of
+their channels every east-west net had to pass the 36 um between their tips.
+Laid flat along the rows, its pins shared one M4 track 96 nm apart, which the
+router could not reach cleanly (runs/valid_macros_flat.rst). In the channel
+neither happens (runs/valid_macros_in_channels.rst). Its read path is longer
+by the 19 to 47 um from the channel's outer end to the band.
 
 Band
 ~~~~
@@ -626,9 +636,7 @@ Power grid
 The grid has rails on M1 and M2, straps on M8 and M9, and via stacks between
 them that also reach the macros' M4 supply pins. Over the macro rows the
 stacks are single-cut and on track, at a few points near each macro's back
-edge. A byte-valid macro lies flat with its M4 supply stripes running
-north-south, so M8 straps cross it and stacked vias join them to every
-stripe along its length. Wide landing pads on M6 would take the tracks that the band's
+edge. Wide landing pads on M6 would take the tracks that the band's
 east-west buses spill onto over the rows. A row is 46.8 / 0.064 = 731 M6 tracks
 high. The single-cut stacks leave about 670 of them free, where wide pads left
 426 to 487. The global route with the grid in gives the real M6 use over the

@@ -41,17 +41,6 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Size the keep-out of one row of macros and of one bank-way's mouth
-proc keepout_area {channel} {
-  global macro_width macro_height macro_halo spine_width
-  set bank_width [expr {2 * $macro_width(line) + $channel}]
-  set row [expr {(4 * $bank_width + $spine_width + 2 * $macro_halo) * ($macro_height(line) + $macro_halo)}]
-  set tag [expr {($macro_width(tag) + $macro_halo) * ($macro_height(tag) + $macro_halo)}]
-  set valid [expr {($macro_width(valid) + $macro_halo) * ($macro_height(valid) + $macro_halo)}]
-  set mouth [expr {$channel * $macro_height(valid)}]
-  return [expr {2 * $row + 8 * ($tag + $valid + $mouth)}]
-}
-
 # Size the channels from the pins of a line pair and the vertical tracks between them
 set line_master [$db findMaster fakeram7_64x256]
 set channel_pins 0
@@ -68,25 +57,28 @@ foreach layer_name $channel_layers {
 set channel_width_min [expr {ceil($channel_pins / ($tracks_per_um * $channel_track_use) / $site_width) * $site_width}]
 puts [format "flow: %d pins per channel, %.1f tracks per um, channels at least %.2f um" $channel_pins $tracks_per_um $channel_width_min]
 
-# Widen the channels until the outline reaches its aspect ratio at the target utilization
-set channel $channel_width_min
-while 1 {
-  set width [expr {8 * $macro_width(line) + 4 * $channel + 2 * $end_margin + $spine_width}]
-  set height [expr {($cell_area / $utilization + [keepout_area $channel]) / $width}]
-  if {$width / $height >= $aspect_ratio - 0.01} {
-    break
-  }
-  set channel [expr {$channel + 4 * $site_width}]
-}
-if {$height < $width / $aspect_ratio} {
-  puts [format "flow: cells fill only %.0f um of height, outline kept at %.1f" $height $aspect_ratio]
-  set height [expr {$width / $aspect_ratio}]
-}
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-
-# Keep the channel a whole number of nanometres, so every macro edge lands on the manufacturing grid
+# Share the fixed outline's width between the line macros, the end margins, the spine and four channels.
+# Keep the channel a whole number of nanometres, so every macro edge lands on the manufacturing grid.
+set width $outline_width
+set height $outline_height
 set channel [expr {floor(($width - 8 * $macro_width(line) - 2 * $end_margin - $spine_width) / 4.0 * $dbu) / $dbu}]
+
+# Check the tracks beside the byte-valid macro, which stands in the channel's outer end, and at the mouth
+set valid_pins 0
+foreach mterm [[$db findMaster fakeregfile_64x64] getMTerms] {
+  if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+    incr valid_pins
+  }
+}
+set beside_need [expr {$channel_pins * $macro_height(valid) / $macro_height(line) + $valid_pins}]
+set beside_tracks [expr {($channel - $macro_width(valid)) * $tracks_per_um}]
+set mouth_need [expr {$channel_pins + $valid_pins}]
+set mouth_tracks [expr {$channel * $tracks_per_um}]
+puts [format "flow: %.0f nets beside the byte-valid macro take %.0f%% of the tracks, %d at the mouth %.0f%%" \
+  $beside_need [expr {100 * $beside_need / $beside_tracks}] $mouth_need [expr {100 * $mouth_need / $mouth_tracks}]]
+if {$beside_need > $beside_tracks || $mouth_need > $mouth_tracks} {
+  error "flow: the channels have fewer tracks than nets beside the byte-valid macro or at the mouth"
+}
 puts [format "flow: outline %.3f x %.3f um, channels %.2f um" $width $height $channel]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name

@@ -36,43 +36,6 @@ proc put_macro {inst x y orient direction} {
   return $y
 }
 
-# Place a macro turned on its side, then shift it until its first signal pin sits on an M5 and an M4 track,
-# moving it away from the line macro that it lies against and from the mouth
-proc put_flat_macro {inst x y orient direction side} {
-  global block dbu
-  place_macro -macro_name [$inst getName] -location [list [expr {round($x * $dbu) / double($dbu)}] $y] -orientation $orient -exact
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} {
-      break
-    }
-  }
-  set box [$iterm getBBox]
-  set shift {}
-  foreach layer_name {M5 M4} axis {x y} {
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-    if {$axis eq "x"} {
-      lassign [$grid getGridPatternX 0] origin count pitch
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    } else {
-      lassign [$grid getGridPatternY 0] origin count pitch
-      set center [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set error [expr {($center - $origin) % $pitch}]
-    if {(($axis eq "y" && $direction eq "up") || ($axis eq "x" && $side eq "east")) && $error > 0} {
-      set error [expr {$error - $pitch}]
-    }
-    lappend shift [expr {-$error}]
-  }
-  lassign [$inst getLocation] x_dbu y_dbu
-  set x_dbu [expr {$x_dbu + [lindex $shift 0]}]
-  set y_dbu [expr {$y_dbu + [lindex $shift 1]}]
-  $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]] \
-    -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-  return [expr {$y_dbu / double($dbu)}]
-}
-
 # Block a rectangle for cells
 proc keep_out {x0 y0 x1 y1} {
   create_blockage -region [list $x0 $y0 $x1 $y1]
@@ -102,8 +65,8 @@ set row_y(1) [snap_to_pin_track $macro_inst(0,1,line_lo) R180 0.0 up]
 # The spine only carries the north and south pins, and rails in it would put grid vias on every M6 track over the rows.
 set spine_x0 [expr {$end_margin + 2 * $bank_width}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
-set row_x0 [expr {$end_margin - $macro_halo}]
-set row_x1 [expr {$width - $end_margin + $macro_halo}]
+set row_x0 [expr {max(0.0, $end_margin - $macro_halo)}]
+set row_x1 [expr {min($width, $width - $end_margin + $macro_halo)}]
 keep_out $row_x0 [expr {$row_y(0) - $macro_halo}] $row_x1 $height
 keep_out $row_x0 0 $row_x1 [expr {$row_y(1) + $macro_height(line) + $macro_halo}]
 
@@ -111,17 +74,9 @@ keep_out $row_x0 0 $row_x1 [expr {$row_y(1) + $macro_height(line) + $macro_halo}
 set layout(0) {MY R0 tag west R0 down}
 set layout(1) {R180 MX tag east R180 up}
 
-# Lay each byte-valid macro flat along the row's band edge on the other side of the mouth, pins facing the band
-# and read data at the mouth's end.
-# Standing upright beside the mouths, the eight of them cut the band to the 36 um between their tips, where the route failed.
-set valid_orient(0) MXR90
-set valid_orient(1) MYR90
-set valid_length $macro_height(valid)
-# Leave a micron to the line macro. Its outer M8 strap reaches 0.2 um past its edge, and the kit wants 1 um between
-# two such straps, so the grid would otherwise cut it where the byte-valid macro's straps run beside it.
-set valid_gap 1.0
-set valid_depth $macro_width(valid)
-set mouth_depth $macro_height(valid)
+# Stand each tag macro a little off its line macro, so that its corner pin can be reached and its M8 straps
+# keep the kit's 1 um from the line macro's outer strap
+set tag_gap 0.9
 
 foreach way {0 1} {
   lassign $layout($way) west_orient east_orient tag_part tag_side tag_orient direction
@@ -134,31 +89,31 @@ foreach way {0 1} {
     put_macro $macro_inst($bank,$way,line_lo) $x0 $row_y($way) $west_orient $direction
     put_macro $macro_inst($bank,$way,line_hi) $channel_x1 $row_y($way) $east_orient $direction
 
+    # Stand the byte-valid macro upright in the channel at the die's edge, pins west, with the wider gap on its pin side.
+    # Standing beside the mouths, the eight of them reached 28 um into the band, and lying flat their pins shared one M4 track.
+    set valid_x [expr {$channel_x0 + round($valid_pin_side * ($channel - $macro_width(valid)) / $site_width) * $site_width}]
+
     # Stand the tag macro beside the channel mouth, pins turned away from it
     if {$tag_side eq "west"} {
       set x [expr {$channel_x0 - $macro_width(tag)}]
       set halo_x0 [expr {$x - $macro_halo}]
       set halo_x1 $channel_x0
-      set valid_x $channel_x1
     } else {
       set x $channel_x1
       set halo_x0 $channel_x1
       set halo_x1 [expr {$x + $macro_width(tag) + $macro_halo}]
-      set valid_x [expr {$channel_x0 - $valid_length}]
     }
     if {$way == 0} {
       set edge [expr {$row_y(0) - $macro_halo}]
-      set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(0) - $macro_height(tag)}] $tag_orient $direction]
+      set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(0) - $tag_gap - $macro_height(tag)}] $tag_orient $direction]
       keep_out $halo_x0 [expr {$y - $macro_halo}] $halo_x1 $edge
-      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(0) - $valid_gap - $valid_depth}] $valid_orient($way) down east]
-      keep_out [expr {$valid_x - $macro_halo}] [expr {$y - $macro_halo}] [expr {$valid_x + $valid_length + $macro_halo}] $edge
+      put_macro $macro_inst($bank,$way,valid) $valid_x [expr {$height - $macro_height(valid)}] R0 down
       keep_out $channel_x0 [expr {$edge - $mouth_depth}] $channel_x1 $edge
     } else {
       set edge [expr {$row_y(1) + $macro_height(line) + $macro_halo}]
-      set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(1) + $macro_height(line)}] $tag_orient $direction]
+      set y [put_macro $macro_inst($bank,$way,tag) $x [expr {$row_y(1) + $macro_height(line) + $tag_gap}] $tag_orient $direction]
       keep_out $halo_x0 $edge $halo_x1 [expr {$y + $macro_height(tag) + $macro_halo}]
-      set y [put_flat_macro $macro_inst($bank,$way,valid) $valid_x [expr {$row_y(1) + $macro_height(line) + $valid_gap}] $valid_orient($way) up west]
-      keep_out [expr {$valid_x - $macro_halo}] $edge [expr {$valid_x + $valid_length + $macro_halo}] [expr {$y + $valid_depth + $macro_halo}]
+      put_macro $macro_inst($bank,$way,valid) $valid_x 0.0 MX up
       keep_out $channel_x0 $edge $channel_x1 [expr {$edge + $mouth_depth}]
     }
   }

@@ -45,21 +45,9 @@ proc macro_grid {master_name orients back_edge} {
   # Space the M8 to M9 cuts 114 nm apart, because the default pitch breaks the kit's via spacing in the GDS
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
-foreach master_name {fakeram7_64x256 fakeram7_64x28} {
+foreach master_name {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
   macro_grid $master_name {R0 MX} right
   macro_grid $master_name {MY R180} left
 }
-
-# Reach the byte-valid macros, which lie on their side with upright M4 stripes, from M8 straps across them
-set flat_master [[ord::get_db] findMaster fakeregfile_64x64]
-set flat_depth [expr {[$flat_master getWidth] / double($dbu)}]
-set flat_pitch [expr {min($macro_top_strap_pitch, $flat_depth / 2)}]
-set flat_width [expr {$flat_pitch / 4}]
-define_pdn_grid -macro -name fakeregfile_64x64_flat -orient {MXR90 MYR90} -cells fakeregfile_64x64 -grid_over_boundary
-
-# Keep the straps half a micron inside the macro, clear of the line macro's strap beside it
-add_pdn_stripe -grid fakeregfile_64x64_flat -layer M8 -width $flat_width -pitch $flat_pitch -offset [expr {$flat_pitch / 4}]
-add_pdn_connect -grid fakeregfile_64x64_flat -layers {M4 M8} -max_rows 4 -max_columns 4 -cut_pitch {0.1 0.1}
-add_pdn_connect -grid fakeregfile_64x64_flat -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -10,13 +10,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* *DFFASRHQN* *DH
 set macro_masters {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
 
 # Floorplan
+# Outline fixed at RTL freeze by the specification's limits (68,964 um2 at most), sized then for cells at 63% of the
+# area outside macros, halos and channels at 2:1
+set outline_width 371.25
+set outline_height 185.76
 set utilization 0.63
 set aspect_ratio 2.0
 set channel_track_use 0.8
 set channel_layers {M3 M5 M7}
-set end_margin 8.0
+set end_margin 0.0
 set spine_width 8.0
 set macro_halo 1.0
+# Share of the channel's spare width on the byte-valid macro's pin side, which also takes the west line macro's pins
+set valid_pin_side 0.56
+# Depth of the cell-free mouth below each channel, where its 1,042 nets turn into the band
+set mouth_depth 28.0
 set tap_distance 20.0
 
 # Pins
@@ -37,7 +45,7 @@ set macro_strap_layer M5
 set macro_strap_width 0.408
 set macro_strap_pitch 1.0
 # The small tag macro draws as much as a line macro, so it takes more straps, all at the back edge
-set macro_straps {fakeram7_64x256 2 fakeram7_64x28 6}
+set macro_straps {fakeram7_64x256 2 fakeram7_64x28 6 fakeregfile_64x64 6}
 set macro_strap_inset 0.5
 set macro_top_strap_pitch 4.0
 

@@ -144,33 +144,47 @@ result macro_orientation $orient_ok "line macros mirrored so both pin edges face
 result macro_rows $row_ok "way 0 along the north edge, way 1 along the south edge"
 result bank_order $order_ok "banks 0 to 3 from west to east"
 
-# Check the tag and byte-valid macros beside each mouth, never across it
+# Check the tag macros beside each mouth, never across it, and the byte-valid macros in their channels at the die's
+# edge, with room for pins on both sides
 set mouth_ok 1
 set detail ""
 set channels {}
+set pin_room [expr {5 * $dbu}]
 foreach way {0 1} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set west [$macro($bank,$way,line_lo) getBBox]
     set east [$macro($bank,$way,line_hi) getBBox]
     set channel [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
     lappend channels [list $bank $way $channel]
-    foreach part {tag valid} {
-      set box [$macro($bank,$way,$part) getBBox]
-      set across [expr {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]}]
-      if {$way == 0} {
-        set beside [expr {abs([$west yMin] - [$box yMax]) <= $dbu}]
-      } else {
-        set beside [expr {abs([$box yMin] - [$west yMax]) <= $dbu}]
-      }
-      set near [expr {abs([$box xMax] - [$west xMax]) <= $dbu || abs([$box xMin] - [$east xMin]) <= $dbu}]
-      if {$across || !$beside || !$near} {
-        set mouth_ok 0
-        append detail " [$macro($bank,$way,$part) getName] is not beside the mouth;"
-      }
+
+    set box [$macro($bank,$way,tag) getBBox]
+    set across [expr {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]}]
+    if {$way == 0} {
+      set beside [expr {abs([$west yMin] - [$box yMax]) <= $dbu}]
+    } else {
+      set beside [expr {abs([$box yMin] - [$west yMax]) <= $dbu}]
+    }
+    set near [expr {abs([$box xMax] - [$west xMax]) <= $dbu || abs([$box xMin] - [$east xMin]) <= $dbu}]
+    if {$across || !$beside || !$near} {
+      set mouth_ok 0
+      append detail " [$macro($bank,$way,tag) getName] is not beside the mouth;"
+    }
+
+    set box [$macro($bank,$way,valid) getBBox]
+    set inside [expr {[$box xMin] - [$west xMax] >= $pin_room && [$east xMin] - [$box xMax] >= $pin_room}]
+    if {$way == 0} {
+      set at_edge [expr {$die_y1 - [$box yMax] <= $dbu}]
+    } else {
+      set at_edge [expr {[$box yMin] - $die_y0 <= $dbu}]
+    }
+    set pins_west [expr {[$macro($bank,$way,valid) getOrient] in {R0 MX}}]
+    if {!$inside || !$at_edge || !$pins_west} {
+      set mouth_ok 0
+      append detail " [$macro($bank,$way,valid) getName] is not in its channel at the die's edge with pins west;"
     }
   }
 }
-result macro_mouth $mouth_ok "tag and byte-valid macros stand beside each channel mouth at the band edge;$detail"
+result macro_mouth $mouth_ok "tag macros beside each channel mouth at the band edge, byte-valid macros in their channels at the die's edge;$detail"
 
 # Check macros on the manufacturing grid with M4 pins on track
 set grid [expr {round([$tech getManufacturingGrid])}]
