@@ -241,9 +241,9 @@ flow run of the commit itself (runs/valid_macros_flat.rst).
        router leaves about 785 markers at each macro's pin row (6,677 of the
        20,085 positioned markers), where the upright macros had at most 16.
      - serious
-     - Open. The flat macros are kept, because the band's markers fell from
-       about 65,000 to 13,408 and setup from -437 to -330 ps. M4 stubs across
-       the track did not clear the pin rows.
+     - Kept at first, because the band's markers fell from about 65,000 to
+       13,408. M4 stubs across the track did not clear the pin rows. Closed
+       by standing the macros upright in the channels (C1 to C6 below).
      - runs/valid_macros_flat.rst, ``flow_drc`` and ``vsb:routing`` in the
        pending list
    * - R2
@@ -253,9 +253,9 @@ flow run of the commit itself (runs/valid_macros_flat.rst).
        passes one V5 cut. An IR analysis outside sign-off put the south
        macros at 1.84 to 2.02% on VSS, against 0.35 to 0.39% upright.
      - serious
-     - Open on commit 255151b. In a floorplan trial, a micron of gap to the
-       line macro and straps half a micron inside the flat macro kept all
-       four straps of every flat macro and the line macros' straps whole.
+     - Mended in commit 34f67d9 by a micron of gap to the line macro and
+       straps half a micron inside the flat macro. The macros then left the
+       rows' edge for the channels, where the upright grid serves them.
      - sign-off ``ir``, runs/valid_macros_flat.rst
    * - R3
      - The read-data pins sit at the macro's end away from the mouth, 13.5 to
@@ -263,8 +263,9 @@ flow run of the commit itself (runs/valid_macros_flat.rst).
        40,965 to 61,467 um, and the worst byte-valid read slack fell from 77.8
        to 18.1 ps (estimated wires), still met.
      - minor
-     - Open on commit 255151b. The mirrored orientations (FW, FE) put the
-       read data at the mouth's end, in the same trial.
+     - The mirrored orientations (FW, FE) of commit 34f67d9 put the read
+       data at the mouth's end. In the channels the worst byte-valid read
+       slack is +457.7 ps.
      - sign-off ``slack``
    * - R4
      - The trial's placement put the north macros 10 to 46 nm inside their
@@ -289,5 +290,70 @@ flow run of the commit itself (runs/valid_macros_flat.rst).
      - The grid script still built upright grids for the byte-valid macro,
        which match no instance.
      - minor
-     - Open on commit 255151b, removed in the same trial.
+     - Removed in commit 34f67d9, and back in use once the macros stood
+       upright again.
+     - the floorplan log
+
+Review of the byte-valid macros in the channels
+-----------------------------------------------
+
+Standing the byte-valid macros in their channels (commit b58bca5) departs
+from the plan, which puts them beside the mouths. It was reviewed by a
+reviewer who had no part in it, on the flow run of the commit. The review
+found no serious fault. Its static timing at SS with the run's own
+parasitics gave every byte-valid path more slack than either flat layout
+(read address and enable -77.5 ps against -165.7 ps, read data to the drain
+registers -61.4 ps against -261.1 ps, write pins +15.0 ps against -45.5 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - C1
+     - In the south row the grid generator still drops each tag macro's VSS
+       M8 strap nearest the line macro, which would start 0.712 um from the
+       line macro's outer strap where 1 um is needed. An IR estimate outside
+       sign-off put the south tags at 1.78 to 1.83% on VSS.
+     - minor
+     - Open in release 1.0. Sign-off's ``ir`` gives the figure that counts.
+     - sign-off ``ir``
+   * - C2
+     - The floorplan check passes a tag macro that touches its line macro,
+       the layout of the first trial whose 18 router markers all lay there.
+     - minor
+     - Open in release 1.0.
+     - ``make check_floorplan``
+   * - C3
+     - The floorplan script's track check takes pins as evenly spread along
+       the line macro's edge (831 nets beside the byte-valid macro, where the
+       LEF puts 738 there) and allows up to 100% of the tracks.
+     - minor
+     - Open in release 1.0. The routed channels use at most 63% of their
+       vertical tracks.
+     - the floorplan log
+   * - C4
+     - The run record and commit message gave only the first trial's
+       figures, and the commit's own run differs (0 violations, setup
+       -202.6 ps).
+     - minor
+     - The record gives the commit's own run beside the trial.
+     - runs/valid_macros_in_channels.rst
+   * - C5
+     - The macro placement and pin order files, the specification's
+       derivation of the outline and the README still showed the flat
+       layout.
+     - minor
+     - Written again from the release run's final database.
+     - ``make macro_placement``, ``make pin_order``
+   * - C6
+     - The grid script builds an upright byte-valid grid for MY and R180 that
+       matches no instance, and the floorplan script keeps an unused
+       variable.
+     - minor
+     - Open in release 1.0.
      - the floorplan log

@@ -536,8 +536,9 @@ which holds 15,690 um2 of cells at 63%, about 0.18 um2 per cell at 86,000
 cells. The floorplan script measures the synthesized cells with each flip-flop
 at its scan twin's area, widened the channels until the outline reached 2:1
 at 63%, and reported the result. The first synthesis gave the figure (see
-runs/). The rows now run to the die's west and east edges, without the end
-margins, so each channel is (371.25 - 266 - 8) / 4 = 24.31 um wide.
+runs/). That sizing counted the byte-valid macros at the mouths, where they
+no longer stand. The rows now run to the die's west and east edges, without
+the end margins, so each channel is (371.25 - 266 - 8) / 4 = 24.31 um wide.
 Signals use M1 to M7, and M8 and M9 carry power.
 
 Macro rows and channels

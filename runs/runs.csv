@@ -91,3 +91,7 @@ valid_flat_trial,rtl_103448_cells,detailed_route_router_stop,-341.77,-245751.58,
 valid_flat_stubs_trial,rtl_103448_cells,detailed_route_router_stop,,,,,12328,
 mouth_14um_trial,rtl_103448_cells,route_global,-630.76,,-30.52,16034,,
 valid_flat,rtl_103448_cells,detailed_route_router_stop,-330.44,-330239.85,-6.42,13776,20172,47625
+valid_flat_grid_mended,rtl_103448_cells,detailed_route_router_stop,-354.88,-388533.11,-2.20,14317,12756,47745
+valid_channels_trial,rtl_103448_cells,detailed_route_router_stop,-182.44,-98149.01,-3.82,12369,18,47435
+valid_channels,rtl_103448_cells,detailed_route_router_stop,-202.63,-45450.18,-1.00,12442,0,47656
+whole_signoff_valid_flat,rtl_103448_cells,signoff_slow_fast,-313.8,-248400,-4.1,,,47625

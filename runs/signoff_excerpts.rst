@@ -1,6 +1,54 @@
 Sign-off report excerpts
 ========================
 
+Whole run on the layout of 255151b
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+255151b, with the byte-valid macros laid flat, from an empty ``build/``. Its
+flow took 27 minutes, and the sign-off run's last check reported after
+6,774 s (1 hour 53 minutes), most of it in the constraint audit of each mode
+at SS, which ran for about an hour. Its verdict::
+
+    PASS  lock, size, placement, structure, design, grid, equiv, crossings,
+          coverage, rtl, bench, power, macros, gatesim, corners, ir,
+          mutants, exceptions, constrained, sdc
+    OPEN  lvs          5 of 7 items passed, 1328 s
+    OPEN  electrical   7 of 13 items passed, 2111 s
+    OPEN  parasitics   0 of 3 items passed, 2130 s
+    OPEN  slack        28 of 36 items passed, 2134 s
+    OPEN  drc          3 of 12 items passed, 4352 s
+    FAIL  clocks       14 of 16 items passed, 5862 s
+    OPEN  routing      3 of 42 items passed, 6774 s
+    OPEN  goals        8 of 9 items passed, 0 s
+    SIGNOFF FAIL vsb (not signed off): 20 passed; failed: clocks; open: routing,
+    drc, lvs, parasitics, slack, electrical, goals
+
+The first lines of the misses::
+
+    fail shorts: 924 shorts: cm_flit[205] to dr_data[445], ...
+    fail opens: 4 of 150037 nets open: net17908 (u_bank0._18166_/A2 on M1 at 36.261 110.835 um ...), ...
+    fail slew/func/SS: 122 pins over; worst u_bank2.wb_bv_mask[36]$_DFF_P_/SI 0.5725 ns (at most 0.32)
+    fail setup/func/SS: -0.31377 ns (at least 0), u_bank0.u_way0.u_line_hi.u_macro/rd_out[108] to
+    u_commit.dr_data[364]$_DFF_P_/D; 3736 of 46717 endpoints miss, by 248.4 ns in all
+    fail hold/func/FF: -0.004086 ns (at least 0), u_bank1.wb_bv_data[36]$_DFF_P_/QN to
+    u_store.sc_dest[1]$_DFF_P_/SI; 39 of 46715 endpoints miss
+    fail rule/M4.S.2: 1086 of 'Min. horizontal spacing between M4 : 40nm' at (38.65, 126.92) in vsb, ...
+    fail slew/func/TT: 90.154 ps (at most 60), u_bank0.g_entry[1].entry_data[145]$_DFF_P_/CLK;
+    186 of 20268 pins over
+    fail rules/Lef58CutSpacingTable/V3: 571 in build/signoff/vsb/routing/violations.txt: ...
+    fail bench_drain_gbps: 67.93 (at least 71)
+    pass drop/VDD 1.53 %, drop/VSS 1.63 % (worst at u_bank2.u_way0.u_line_hi and u_bank2.u_way1.u_tag)
+
+The clock slew at TT (``clocks``) was new: 186 register clock pins in bank
+0's crowded corner by the west ports, where the unfinished route detoured
+the leaf nets. Its other misses all stand in ``signoff/pending``. The target
+scripts after it passed the SLVT share (17.93%), the utilization (72.82%) and
+the load latency (5 cycles on every bank), and failed the bank slack at SS
+(-91.0, -106.6, -142.3 and -241.6 ps). This run was not made the release:
+before it ended, the byte-valid macros had been moved into the channels and
+the route closed (runs/valid_macros_in_channels.rst).
+
 Whole run on the routed design
 ------------------------------
 

@@ -42,7 +42,7 @@ Runs
 A first trial ran the whole flow from the floorplan at six threads, with an
 earlier version of the placement that put the north macros 10 to 46 nm inside
 their channels' mouths. The flow of commit 255151b itself ran at eight
-threads in the clean checkout of the release run. Against the flow of commit
+threads in a clean checkout, ahead of a whole sign-off run. Against the flow of commit
 1e5125e at eight threads:
 
 =====================================  ============  ============  ============
@@ -122,8 +122,40 @@ macro's edge, where the kit wants 1 um between two 1 um straps. The grid
 generator dropped the strap and cut the line macro's strap short where the
 two ran side by side. In the north row it cut the line macros' lowest strap
 the same way. Each south macro therefore has 19 VSS stacks instead of 38, and
-every stack passes a single V5 cut. IR drop is judged by the release run's
-sign-off.
+every stack passes a single V5 cut. Sign-off's ``ir`` on 255151b still
+passed, 1.53% on VDD and 1.63% on VSS, with the flat macros at 1.12% and
+1.51% (runs/signoff_excerpts.rst).
 
-Not checked here: sign-off's DRC at the stacks and the timing views, which the
-whole sign-off run of the release checks.
+Commit 34f67d9 keeps every strap. The flat macro stands a micron off the
+line macro, and its M8 straps start half a micron inside it, so each flat
+macro has two VDD and two VSS straps with 36 and 38 stacks, and the line
+macros' outer straps run whole. It also turns the flat macros the other way
+(FW in the north row, FE in the south row), which brings their read-data pins
+to the mouth's end, and drops the upright grids that no longer matched a
+byte-valid macro. The whole flow at six threads, and CI on the commit at
+eight, gave the same figures:
+
+=====================================  ============  ============
+Figure                                 255151b       34f67d9
+                                       (8 threads)   (6 and 8)
+=====================================  ============  ============
+Route stage, edges over capacity       13,776        14,317
+Detailed route, at the router's stop   20,172        12,756
+                                       (8 rounds)    (7 rounds)
+Markers at the byte-valid pin rows     6,677         6,674
+Markers in the band                    13,408        6,015
+Band markers between x 20 and 60 um    8,857         801
+Worst setup slack at SS (ps)           -330.44       -354.88
+Total negative slack (ns)              -330.2        -388.5
+Worst hold slack (ps)                  -6.42         -2.20
+Hold buffers in the route stage        3,029         3,149
+SLVT share of the cells                17.93%        18.56%
+Design area (um2)                      47,625        47,745
+=====================================  ============  ============
+
+CI on the flow of 255151b at five threads gave the same 20,172 violations as
+the run at eight.
+
+The whole sign-off run on 255151b checked the flat macros' layout
+(runs/signoff_excerpts.rst). The pin rows stayed, so the byte-valid macros
+were then moved into the channels (runs/valid_macros_in_channels.rst).

@@ -32,39 +32,53 @@ Runs
 ----
 
 A first trial ran the whole flow from the floorplan at six threads, with the
-outline forced in the floorplan script and the tag macros still against their
-line macros. Against the flow of commit 255151b (macros flat) and of its
-successor with the flat macros' grid mended (both at eight threads, which gave
-the same figures as runs at five and six):
+outline forced in the floorplan script and the tag macros against their line
+macros. The flow of commit b58bca5 itself then ran at six threads, and again
+in the clean checkout of the release run. Against the flow of commit 255151b
+(macros flat) and of commit 34f67d9 (flat, grid mended), both at eight
+threads, which gave the same figures as runs at five and six:
 
-=====================================  ============  ============  ============
-Figure                                 Flat          Flat, grid    In channels
-                                       (255151b)     mended        (first trial)
-=====================================  ============  ============  ============
-Route stage, global route overflow     138,865       156,049       91,849
-(tracks)
-Route stage, edges over capacity       13,776        14,317        12,369
-Detailed route, first pass             907,970       854,884       74,444
-Detailed route, at the router's stop   20,172        12,756        18
-                                       (8 rounds)    (7 rounds)    (4 rounds)
-Worst setup slack at SS (ps)           -330.44       -354.88       -182.44
-Total negative slack (ns)              -330.2        -388.5        -98.1
-Worst hold slack (ps)                  -6.42         -2.20         -3.82
-Hold buffers in the route stage        3,029         3,149         2,396
-Design area (um2)                      47,625        47,745        47,435
-Route stage time (s)                   856           895           585
-=====================================  ============  ============  ============
+==============================  ==========  ==========  ==========  ==========
+Figure                          Flat        Flat, grid  Channels,   Channels
+                                (255151b)   mended      first       (b58bca5)
+                                            (34f67d9)   trial
+==============================  ==========  ==========  ==========  ==========
+Route stage, global route       138,865     156,049     91,849      136,121
+overflow (tracks)
+Route stage, edges over         13,776      14,317      12,369      12,442
+capacity
+Detailed route, first pass      907,970     854,884     74,444      76,377
+Detailed route, at the          20,172      12,756      18          0
+router's stop                   (8 rounds)  (7 rounds)  (4 rounds)
+Worst setup slack at SS (ps)    -330.44     -354.88     -182.44     -202.63
+Total negative slack (ns)       -330.2      -388.5      -98.1       -45.5
+Worst hold slack (ps)           -6.42       -2.20       -3.82       -1.00
+Hold buffers in the route       3,029       3,149       2,396       2,939
+stage
+SLVT share of the cells         17.93%      18.56%      (not kept)  18.11%
+Design area (um2)               47,625      47,745      47,435      47,656
+Route stage time (s)            856         895         585         453
+==============================  ==========  ==========  ==========  ==========
 
-The router's curve in the channels was 74,444, 1,359, 354, 50, 36, 35, 18,
-9, 9 and 9 on its short checks and 18 on the full check at its stop::
+The router's curve on commit b58bca5 was 76,377, 1,575, 421, 170, 56, 34,
+74, 43, 12, 17, 1, 5 and then 0::
 
-  18 violations are left after 4 rounds; this layout does not close.
-  Why: new starts and the exact solver did not open the last knots.
+  flow: 0 routing violations
 
-All 18 lay at one corner pin of each tag macro, where it touched its line
-macro (u_bank0._02025_ against u_bank0.u_way0.u_tag.u_macro, and the like).
-The tag macros now stand 0.9 um off.
+In the first trial all 18 markers lay at one corner pin of each tag macro,
+where it touched its line macro (u_bank0._02025_ against
+u_bank0.u_way0.u_tag.u_macro, and the like). Standing 0.9 um off, the tag
+macros have none.
 
-The worst setup ends are the store stations' clock-gate enables (-182.4 ps at
-a copy of u_store.u_sa_gate) and the drain data registers (-174.2 ps at
-u_commit.dr_data[494]).
+The channels hold what the floorplan script estimates. Beside the byte-valid
+macro the routed channels use at most 63% of their vertical tracks and at the
+mouth the same, below the 81% and 80% that the script's even spread of the
+pins gives. The router leaves metal as near as 6 nm to the die's edge in 465
+places, against 994 with the end margins.
+
+Timing is now the main miss. The worst setup ends are the store stations'
+clock-gate enables (-202.6 ps at a copy of u_store.g_sa_data[3]'s gate, then
+u_store.u_sc_gate at -186.6 ps). Their enable logic runs from the store's
+stage registers through bank 3's compare logic, about 25 cells, and the
+gate's clock arrives 168 ps ahead of the launching register's, which sits
+behind another clock gate.
