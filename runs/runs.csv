@@ -95,3 +95,5 @@ valid_flat_grid_mended,rtl_103448_cells,detailed_route_router_stop,-354.88,-3885
 valid_channels_trial,rtl_103448_cells,detailed_route_router_stop,-182.44,-98149.01,-3.82,12369,18,47435
 valid_channels,rtl_103448_cells,detailed_route_router_stop,-202.63,-45450.18,-1.00,12442,0,47656
 whole_signoff_valid_flat,rtl_103448_cells,signoff_slow_fast,-313.8,-248400,-4.1,,,47625
+station_enables_channels,rtl_106866_instances,detailed_route_router_stop,-290.57,-553980.29,3.56,,0,48133
+release_1_0,rtl_103448_cells,signoff_slow_fast,-180.2,-30720,-0.66,,0,47656

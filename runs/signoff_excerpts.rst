@@ -1,6 +1,52 @@
 Sign-off report excerpts
 ========================
 
+Release run on commit f15ee00
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` ran from a clean checkout
+of commit f15ee00 (the design, constraints and flow of b58bca5) with an
+empty ``build/``. The flow reproduced b58bca5's figures (0 router
+violations, setup -202.63 ps, hold -1.00 ps in its own timing) and built the
+hand-off views in about 43 minutes. The sign-off run's last check reported
+after 11,916 s, most of it in the constraint audit of each mode at SS. Its
+verdict::
+
+    PASS  lock, size, placement, structure, design, crossings, grid, equiv,
+          coverage, power, bench, rtl, corners, ir, macros, gatesim,
+          mutants, exceptions, constrained, clocks, sdc
+    FAIL  lvs          7 of 8 items passed, 2188 s
+    FAIL  electrical   13 of 14 items passed, 2885 s
+    FAIL  parasitics   3 of 4 items passed, 2897 s
+    OPEN  slack        32 of 36 items passed, 2901 s
+    FAIL  routing      6 of 7 items passed, 5845 s
+    FAIL  drc          3 of 4 items passed, 7897 s
+    OPEN  goals        8 of 9 items passed, 0 s
+    SIGNOFF FAIL vsb (not signed off): 21 passed; failed: routing, drc, lvs,
+    parasitics, electrical; open: slack, goals
+
+Each failed check's only failing item was the pending row itself::
+
+    fail pending/*: nothing fails under the pending row vsb:lvs: remove the row
+
+and the same for ``vsb:electrical``, ``vsb:parasitics``, ``vsb:routing`` and
+``vsb:drc`` (the DRC deck ran on 145 of the die's 722 windows). The misses::
+
+    fail setup/func/SS: -0.18019 ns (at least 0), u_store.sc_line[22]$_DFF_P_/QN to
+    clone_1_u_store_g_sa_data_3__u_gate_u_cell/ENA; 929 of 46716 endpoints miss, by 30.72 ns in all
+    fail output_setup/func/SS: -0.004458 ns (at least 0), u_sig2.write_sig1[48]$_SDFF_PP0_/QN to
+    scan_out[27]; 1 of 1518 endpoints miss
+    fail hold/func/FF: -0.000661 ns (at least 0), u_snoop.g_queue[1].entry_flit[34]$_DFF_P_/QN to
+    u_snoop.g_queue[0].entry_flit[34]$_DFF_P_/SI; 1 of 46714 endpoints miss
+    fail hold/shift/FF: the same path
+    fail bench_drain_gbps: 67.93 (at least 71)
+
+The static IR drop was 1.55% on VDD and 1.63% on VSS (the ``ir`` logs).
+``make targets`` after it passed the SLVT share (18.11% of 144,268 cells),
+the utilization (69.50%, reported) and the load latency (5 cycles on every
+bank), and failed the bank slack at SS (runs/bank_slack.rst); hold at FF
+passed for every bank.
+
 Whole run on the layout of 255151b
 ----------------------------------
 
