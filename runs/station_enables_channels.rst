@@ -1,5 +1,5 @@
 Flop enables for the store stations, judged again on a converged route
-=====================================================================
+======================================================================
 
 The first trial of flop enables (runs/station_enables_tried.rst) was judged
 on a detailed route that did not converge. With the byte-valid macros in
