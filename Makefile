@@ -19,7 +19,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl flow/pins
 PLACE_SCRIPTS = flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC)
 
-.PHONY: synth floorplan place global_route cts route final gds handoff band_report check_floorplan check_floorplan_fault \
+.PHONY: synth floorplan place global_route cts route eco final gds handoff band_report check_floorplan check_floorplan_fault \
   clock_report hold_estimate ir_drop grid_report image layout_image \
   macro_placement macro_placement_fault pin_order pin_order_fault congestion_map ci-flow signoff clean FORCE
 
@@ -29,6 +29,7 @@ place: $(BUILD)/place.odb
 global_route: $(BUILD)/global_route.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 handoff: $(BUILD)/handoff/vsb.gds
@@ -104,9 +105,18 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call run_layout,flow/route.tcl,$(BUILD)/route.log)
 	@grep -E "^flow:|^worst slack|^tns" $(BUILD)/route.log
 
+# Closing ECO on the routed wires: threshold swap on the paths that miss setup, hold repair, and
+# routing of the cells that it added
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/eco.tcl flow/vt_swap.tcl $(PNR_HOOKS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
+	@grep -E "^flow:|^worst slack|^tns" $(BUILD)/eco.log
+
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/final.tcl)
+$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(SDC) $(FLOW_COMMON) flow/final.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_layout,flow/final.tcl,$(BUILD)/final.log)

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_views [list $slow_corner $fast_corner]
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

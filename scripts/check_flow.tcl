@@ -22,8 +22,8 @@ if {[file exists $pending_file]} {
   close $channel
 }
 
-# Read the last figures of the routing stage's log
-set log $build/route.log
+# Read the last figures of the last routed stage's log, the closing ECO
+set log $build/eco.log
 if {![file exists $log]} {
   fail "no routing log $log"
   exit 1

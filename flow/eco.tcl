@@ -1,0 +1,135 @@
+# Closing ECO on the routed database: cells on paths that miss setup go to SLVT, hold is repaired
+# on the extracted wires, and what changed is placed and routed again
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
+
+# Threshold swap: rounds, paths read in each, and the cap on the SLVT share, under the specification's 28%
+set vt_rounds 6
+set vt_paths 3000
+set vt_share_cap 0.25
+
+read_views [list $slow_corner $fast_corner]
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+set_layers
+set block [ord::get_db_block]
+
+# Extract the routed wires and read them before the constraints, since the port budgets count
+# from the mean clock arrival on these wires
+if {![info exists extraction_options]} {
+  set extraction_options {}
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
+write_spef $build_dir/eco_routed.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+puts "flow: eco starts"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Threshold swap on the paths that miss setup, in the functional mode with the scan enable held low
+set slvt_before [lindex [vt_counts] 1]
+for {set round 1} {$round <= $vt_rounds} {incr round} {
+  set swapped [vt_swap_round $round 0 $vt_paths $vt_share_cap]
+  report_worst_slack -max
+  report_tns
+  if {$swapped == 0} {
+    break
+  }
+}
+lassign [vt_counts] cells slvt
+puts "flow: [expr {$slvt - $slvt_before}] cells swapped to SLVT, [format %.2f [expr {100.0 * $slvt / $cells}]]% SLVT"
+
+# Hold repair with the scan enable free, so that the chains' paths get it too
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts "flow: eco added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Place the new and resized cells, and only those
+set locked {}
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  # A threshold twin has the same footprint and pins, so it stays where it is
+  set master_now [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  if {[dict exists $masters_before $name] && [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters_before $name] {}] eq $master_now} {
+    lappend locked $inst
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr moved_cells
+  }
+}
+puts "flow: $moved_cells new or resized cells to place"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+set markers 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+  set channel [open $build_dir/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "flow: $markers routing violations after the eco"
+
+set fillers {}
+foreach pattern $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $pattern _$flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+save_stage eco
+
+# Count unrouted nets and time the routed wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "flow: $unrouted unrouted nets"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
+write_spef $build_dir/eco_final.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build_dir/eco_final.spef
+}
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
