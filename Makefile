@@ -179,9 +179,10 @@ ir_drop: $(BUILD)/place.odb
 check_floorplan: $(BUILD)/place.odb
 	$(LAYOUT_ENV) CHECK_DB=$(BUILD)/place.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The same check must fail on a design with one line macro turned, and on one with a byte-valid macro back in the band
+# The same check must fail on a design with one line macro turned, one with a byte-valid macro back in the band
+# and one with a tag macro against its line macro
 check_floorplan_fault: $(BUILD)/place.odb
-	@status=0; for case in flipped_macro:macro_orientation valid_in_band:macro_mouth; do \
+	@status=0; for case in flipped_macro:macro_orientation valid_in_band:macro_mouth tag_touching:macro_mouth; do \
 	  name=$${case%%:*}; check=$${case##*:}; \
 	  CHECK_SOURCE_DB=$(BUILD)/place.odb CHECK_DB=$(BUILD)/place_$$name.odb $(PNR_RUN) tests/cases/floorplan_$$name.tcl \
 	    > $(BUILD)/check_floorplan_$$name.log 2>&1 || { tail -5 $(BUILD)/check_floorplan_$$name.log; exit 1; }; \

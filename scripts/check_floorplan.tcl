@@ -150,6 +150,9 @@ set mouth_ok 1
 set detail ""
 set channels {}
 set pin_room [expr {5 * $dbu}]
+
+# A tag macro against its line macro leaves its corner pin out of the router's reach
+set tag_gap_min [expr {$dbu / 2}]
 foreach way {0 1} {
   for {set bank 0} {$bank < 4} {incr bank} {
     set west [$macro($bank,$way,line_lo) getBBox]
@@ -160,14 +163,15 @@ foreach way {0 1} {
     set box [$macro($bank,$way,tag) getBBox]
     set across [expr {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]}]
     if {$way == 0} {
-      set beside [expr {abs([$west yMin] - [$box yMax]) <= $dbu}]
+      set gap [expr {[$west yMin] - [$box yMax]}]
     } else {
-      set beside [expr {abs([$box yMin] - [$west yMax]) <= $dbu}]
+      set gap [expr {[$box yMin] - [$west yMax]}]
     }
+    set beside [expr {$gap >= $tag_gap_min && $gap <= $dbu}]
     set near [expr {abs([$box xMax] - [$west xMax]) <= $dbu || abs([$box xMin] - [$east xMin]) <= $dbu}]
     if {$across || !$beside || !$near} {
       set mouth_ok 0
-      append detail " [$macro($bank,$way,tag) getName] is not beside the mouth;"
+      append detail " [$macro($bank,$way,tag) getName] is not beside the mouth, half a micron to a micron off its line macro;"
     }
 
     set box [$macro($bank,$way,valid) getBBox]
@@ -184,7 +188,7 @@ foreach way {0 1} {
     }
   }
 }
-result macro_mouth $mouth_ok "tag macros beside each channel mouth at the band edge, byte-valid macros in their channels at the die's edge;$detail"
+result macro_mouth $mouth_ok "tag macros beside each channel mouth at the band edge and off their line macros, byte-valid macros in their channels at the die's edge;$detail"
 
 # Check macros on the manufacturing grid with M4 pins on track
 set grid [expr {round([$tech getManufacturingGrid])}]
