@@ -39,7 +39,6 @@ foreach lib [$db getLibs] {
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Size the channels from the pins of a line pair and the vertical tracks between them
 set line_master [$db findMaster fakeram7_64x256]

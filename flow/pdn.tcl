@@ -45,9 +45,12 @@ proc macro_grid {master_name orients back_edge} {
   # Space the M8 to M9 cuts 114 nm apart, because the default pitch breaks the kit's via spacing in the GDS
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
-foreach master_name {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
+foreach master_name {fakeram7_64x256 fakeram7_64x28} {
   macro_grid $master_name {R0 MX} right
   macro_grid $master_name {MY R180} left
 }
+
+# The byte-valid macros stand only in R0 and MX
+macro_grid fakeregfile_64x64 {R0 MX} right
 
 pdngen
