@@ -69,14 +69,36 @@ foreach mterm [[$db findMaster fakeregfile_64x64] getMTerms] {
     incr valid_pins
   }
 }
-set beside_need [expr {$channel_pins * $macro_height(valid) / $macro_height(line) + $valid_pins}]
+# The line macros stand flush with the die's edge, so the byte-valid macro lies beside the top of each
+# line macro's pin edge in the macro's own coordinates; count the pins that the LEF puts there
+set beside_line_pins 0
+set beside_from [expr {($macro_height(line) - $macro_height(valid)) * $dbu}]
+foreach mterm [$line_master getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {([$box yMin] + [$box yMax]) / 2.0 >= $beside_from} {
+    incr beside_line_pins 2
+  }
+}
+set beside_need [expr {$beside_line_pins + $valid_pins}]
 set beside_tracks [expr {($channel - $macro_width(valid)) * $tracks_per_um}]
 set mouth_need [expr {$channel_pins + $valid_pins}]
 set mouth_tracks [expr {$channel * $tracks_per_um}]
-puts [format "flow: %.0f nets beside the byte-valid macro take %.0f%% of the tracks, %d at the mouth %.0f%%" \
-  $beside_need [expr {100 * $beside_need / $beside_tracks}] $mouth_need [expr {100 * $mouth_need / $mouth_tracks}]]
+puts [format "flow: %d nets beside the byte-valid macro take %.0f%% of the tracks, %d at the mouth %.0f%%, against a planned %.0f%%" \
+  $beside_need [expr {100 * $beside_need / $beside_tracks}] $mouth_need [expr {100 * $mouth_need / $mouth_tracks}] \
+  [expr {100 * $channel_track_use}]]
+# Stop where the nets outnumber the tracks; name a share over the planned one, which sized the channels
+# for the line pins alone
 if {$beside_need > $beside_tracks || $mouth_need > $mouth_tracks} {
   error "flow: the channels have fewer tracks than nets beside the byte-valid macro or at the mouth"
+}
+foreach {place need tracks} [list "beside the byte-valid macro" $beside_need $beside_tracks "at the mouth" $mouth_need $mouth_tracks] {
+  if {$need > $channel_track_use * $tracks} {
+    puts [format "flow: note: the nets %s take %.2f%% of the tracks, over the planned %.0f%%" $place \
+      [expr {100.0 * $need / $tracks}] [expr {100 * $channel_track_use}]]
+  }
 }
 puts [format "flow: outline %.3f x %.3f um, channels %.2f um" $width $height $channel]
 
