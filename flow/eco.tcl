@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 set vt_rounds 6
 set vt_paths 3000
 set vt_share_cap 0.25
+# Paths under this setup slack swap too, so that hold repair and the new routes leave them met
+set vt_target 10
 
 read_views [list $slow_corner $fast_corner]
 read_db $build_dir/route.odb
@@ -43,26 +45,40 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Threshold swap on the paths that miss setup, in the functional mode with the scan enable held low
-set slvt_before [lindex [vt_counts] 1]
-for {set round 1} {$round <= $vt_rounds} {incr round} {
-  set swapped [vt_swap_round $round 0 $vt_paths $vt_share_cap]
-  report_worst_slack -max
-  report_tns
-  if {$swapped == 0} {
-    break
+# Threshold swap on the paths under the target, in the functional mode with the scan enable held low
+proc swap_rounds {} {
+  global vt_rounds vt_target vt_paths vt_share_cap
+  set_case_analysis 0 [get_ports scan_en]
+  for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set swapped [vt_swap_round $round $vt_target $vt_paths $vt_share_cap]
+    report_worst_slack -max
+    report_tns
+    if {$swapped == 0} {
+      break
+    }
   }
+  unset_case_analysis [get_ports scan_en]
 }
-lassign [vt_counts] cells slvt
-puts "flow: [expr {$slvt - $slvt_before}] cells swapped to SLVT, [format %.2f [expr {100.0 * $slvt / $cells}]]% SLVT"
 
 # Hold repair with the scan enable free, so that the chains' paths get it too
-unset_case_analysis [get_ports scan_en]
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+proc hold_repair {} {
+  global hold_margin route_hold_buffer_percent
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $route_hold_buffer_percent
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
+# Swap, repair hold, and swap again on the paths that hold repair slowed, since its cells and
+# sizes take some setup slack; the last hold repair mends what the second swap sped up
+set slvt_before [lindex [vt_counts] 1]
+swap_rounds
+hold_repair
+swap_rounds
+hold_repair
+lassign [vt_counts] cells slvt
+puts "flow: [expr {$slvt - $slvt_before}] cells swapped to SLVT, [format %.2f [expr {100.0 * $slvt / $cells}]]% SLVT"
 puts "flow: eco added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Place the new and resized cells, and only those
