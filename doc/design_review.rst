@@ -326,15 +326,21 @@ registers -61.4 ps against -261.1 ps, write pins +15.0 ps against -45.5 ps).
      - The floorplan check passes a tag macro that touches its line macro,
        the layout of the first trial whose 18 router markers all lay there.
      - minor
-     - Open in release 1.0.
-     - ``make check_floorplan``
+     - The check now wants half a micron to a micron between a tag macro
+       and its line macro. It passes the release placement and fails
+       ``tests/cases/floorplan_tag_touching.tcl`` at ``macro_mouth``.
+     - ``make check_floorplan``, ``make check_floorplan_fault``
    * - C3
      - The floorplan script's track check takes pins as evenly spread along
        the line macro's edge (831 nets beside the byte-valid macro, where the
        LEF puts 738 there) and allows up to 100% of the tracks.
      - minor
-     - Open in release 1.0. The routed channels use at most 63% of their
-       vertical tracks.
+     - The script counts the pins that the LEF puts beside the byte-valid
+       macro (738 nets, 72% of the tracks), and names a share over the
+       planned 80%: the mouth's 1,250 nets take 80.04%. It stops only where
+       the nets outnumber the tracks. The routed channels use at most 63%
+       of their vertical tracks. The floorplan database is byte for byte
+       the one before the change.
      - the floorplan log
    * - C4
      - The run record and commit message gave only the first trial's
@@ -355,5 +361,6 @@ registers -61.4 ps against -261.1 ps, write pins +15.0 ps against -45.5 ps).
        matches no instance, and the floorplan script keeps an unused
        variable.
      - minor
-     - Open in release 1.0.
+     - The byte-valid grid is built for R0 and MX only, and the variable is
+       gone. The floorplan database is byte for byte the one before.
      - the floorplan log
