@@ -104,24 +104,24 @@ load port on the west edge.
 The table gives the worst routed slack on each bank's paths into the return
 registers, setup at the slow corner (SS) and hold at the fast corner (FF),
 measured by ``make targets`` on the extracted final database of the flow on
-commit b58bca5, one corner to a timing session. The worst paths are written
-to ``build/targets/``. Every figure must be non-negative for the hand-off,
-and the setup figures of banks 1 to 3 are not. The route is complete, so these
-are the routed figures, resting on the macros' typical-only model.
+commit 8d5a4dc, after its closing ECO, one corner to a timing session. The
+worst paths are written to ``build/targets/``. Every figure must be
+non-negative for the hand-off, and every one is. The route is complete, so
+these are the routed figures, resting on the macros' typical-only model.
 
 ======  ==============  ================  ===============
 Bank    Load latency    Setup at SS (ps)  Hold at FF (ps)
 ======  ==============  ================  ===============
-0       5 cycles        +119.7            +17.8
-1       5 cycles        -12.9             +51.7
-2       5 cycles        -80.5             +147.4
-3       5 cycles        -146.9            +192.3
+0       5 cycles        +112.7            +23.7
+1       5 cycles        +38.4             +44.8
+2       5 cycles        +23.1             +133.2
+3       5 cycles        +9.4              +171.7
 ======  ==============  ================  ===============
 
 The load unit's own stage from the return registers to the ``ld_data`` and
-``ld_hit`` output registers, which every bank shares, has +366.1 ps of setup
-and +39.6 ps of hold, and the paths from those registers to the pins meet
-their output budget with +16.2 ps at SS and hold with +49.7 ps at FF.
+``ld_hit`` output registers, which every bank shares, has +364.2 ps of setup
+and +28.8 ps of hold, and the paths from those registers to the pins meet
+their output budget with +50.8 ps at SS and hold with +30.4 ps at FF.
 
 Pins
 ----
@@ -186,7 +186,7 @@ M7 for signals, so the chip must not route over it below M8.
 The specification's limit for static IR drop is 2.5% on each rail. In a
 hierarchy that limit is shared between the levels, because their drops add.
 Sign-off feeds the block ideally at its 186 VDD and 183 VSS strap shapes on
-M9 and, in the release run, measures 1.55% on VDD and 1.63% on VSS, at the workload's activity
+M9 and, in the sign-off run of commit 8d5a4dc as in the release run, measures 1.55% on VDD and 1.63% on VSS, at the workload's activity
 with the macros at their Liberty power (runs/signoff_excerpts.rst). That
 leaves the chip 0.95% on VDD and 0.87% on VSS for its own grid down to the block's straps, if the
 2.5% is to hold from the bumps. The grid is fed only from above, so the chip
@@ -247,16 +247,13 @@ enough.
 What is open
 ------------
 
-The block is not signed off (release 1.0). The detailed route closes and
-sign-off passes its DRC, LVS, parasitics, routing, electrical and IR-drop
-checks, so the views are complete and their parasitics those of a finished
-route. Timing is missed at the slow corner: setup by 180.2 ps on 929 ends
-inside the block (the store stations' clock-gate enables, the return
-registers from banks 1 to 3, the drain registers and the tag macros'
-enables), the bank-to-load-port setup slack of banks 1 to 3 in the table
-above, output setup on ``scan_out[27]`` by 4.5 ps and hold at FF on one scan
-input by 0.66 ps. The port arcs of the functional Liberty views meet their
-budgets except that scan output, which only shift mode uses at 100 MHz. The
-drain port's throughput in the bench's workload is 67.93 GB/s against
+The block is not signed off. On commit 8d5a4dc the detailed route closes,
+before and after the closing ECO, and sign-off passes its DRC, LVS,
+parasitics, routing, electrical and IR-drop checks, so the views are complete
+and their parasitics those of a finished route. Timing is missed at the slow
+corner: setup by 129.0 ps on 483 ends inside the block (the store stations'
+clock-gate enables, the tag macros' inputs, the active seeds' gates and the
+line macros' inputs). Hold, output timing and the bank-to-load-port slack of
+every bank are met in sign-off's timing and the target scripts. The drain port's throughput in the bench's workload is 67.93 GB/s against
 71.0 GB/s. The README and ``signoff/pending`` give each open item with its
 cause.

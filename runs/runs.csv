@@ -97,3 +97,6 @@ valid_channels,rtl_103448_cells,detailed_route_router_stop,-202.63,-45450.18,-1.
 whole_signoff_valid_flat,rtl_103448_cells,signoff_slow_fast,-313.8,-248400,-4.1,,,47625
 station_enables_channels,rtl_106866_instances,detailed_route_router_stop,-290.57,-553980.29,3.56,,0,48133
 release_1_0,rtl_103448_cells,signoff_slow_fast,-180.2,-30720,-0.66,,0,47656
+useful_skew_eco_trial,rtl_103448_cells,eco_repaired_route_stopped,-175.08,-33687.27,7.92,,108210,
+closing_eco,rtl_103448_cells,detailed_route_router_stop,-151.81,-23433.08,3.74,,0,47869
+closing_eco_signoff,rtl_103448_cells,signoff_slow_fast,-129.0,-15420,1.7,,0,47869

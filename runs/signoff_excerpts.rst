@@ -1,6 +1,41 @@
 Sign-off report excerpts
 ========================
 
+Sign-off run on commit 8d5a4dc
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` ran in a clean checkout
+of commit 8d5a4dc, with the stages up to the detailed route taken from the
+release run (their inputs unchanged) and the closing ECO, the final stages,
+the hand-off views, the whole sign-off run and ``make targets`` run afresh.
+The flow's own timing after the ECO: setup -151.81 ps, TNS -23.43 ns, hold
++3.74 ps, 0 router violations, 0 unrouted nets. The sign-off run's last
+check reported after 12,704 s. Its verdict::
+
+    OPEN  slack        35 of 36 items passed, 2508 s
+    OPEN  goals        8 of 9 items passed, 0 s
+    SIGNOFF OPEN vsb (not signed off): 26 passed; open: slack, goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two failing items, each with its row of ``signoff/pending`` (the
+release's reason for ``vsb:slack``, which this run's pending file still
+held, is cut here)::
+
+    fail setup/func/SS: -0.129 ns (at least 0), u_store.sc_line[22]$_DFF_P_/QN
+      to u_store.u_sc_gate.u_cell/ENA; 483 of 46716 endpoints miss, by
+      15.42 ns in all [open: ...]
+    fail bench_drain_gbps: 67.93 (at least 71) [open: ...]
+
+From the timing reports of the same run: setup at TT +12.8 ps, hold +1.7 ps
+at FF in both modes, +2.5 ps at SS. IR drop (``ir/VDD.log``, ``ir/VSS.log``)::
+
+    Percentage drop  : 1.55 %
+    Percentage drop  : 1.63 %
+
+``make targets``: slvt_share, utilization, load_latency, bank_slack.SS and
+bank_slack.FF passed (runs/bank_slack.rst).
+
+
 Release run on commit f15ee00
 -----------------------------
 
