@@ -56,9 +56,8 @@ At FF::
 Every bank is non-negative at SS and at FF, so the hand-off condition is met,
 bank 3 with the least margin (+9.4 ps). The ECO swapped the cells of the
 return paths that were under +10 ps to SLVT. The FF lines above come from
-a run of ``make targets`` with its own output folder on the same build,
-started before the sign-off run's own one had reached that step; the SS
-lines of both runs are the same.
+a run of ``make targets`` with its own output folder on the same build; the
+sign-off run's own ``make targets`` wrote the same lines at both corners.
 
 Release run
 -----------
