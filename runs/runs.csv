@@ -100,3 +100,6 @@ release_1_0,rtl_103448_cells,signoff_slow_fast,-180.2,-30720,-0.66,,0,47656
 useful_skew_eco_trial,rtl_103448_cells,eco_repaired_route_stopped,-175.08,-33687.27,7.92,,108210,
 closing_eco,rtl_103448_cells,detailed_route_router_stop,-151.81,-23433.08,3.74,,0,47869
 closing_eco_signoff,rtl_103448_cells,signoff_slow_fast,-129.0,-15420,1.7,,0,47869
+gated_tree_baseline,rtl_103448_cells,cts_tree_repair_design,-316.4,-27132.4,-45.6,,,
+gated_tree_one_level,rtl_103448_cells,cts_tree_repair_design,-284.0,-60505.2,-99.8,,,
+gated_tree_three_levels,rtl_103448_cells,cts_tree_repair_design,-274.0,-56967.7,-50.1,,,
