@@ -320,7 +320,10 @@ registers -61.4 ps against -261.1 ps, write pins +15.0 ps against -45.5 ps).
        line macro's outer strap where 1 um is needed. An IR estimate outside
        sign-off put the south tags at 1.78 to 1.83% on VSS.
      - minor
-     - Open in release 1.0. Sign-off's ``ir`` gives the figure that counts.
+     - Not fixed. Sign-off's IR check of commit 8d5a4dc finds at most
+       1.63% on VSS anywhere on the grid, under the specification's 2.5%, so
+       the missing strap costs no target. Restoring it needs a new macro
+       arrangement in the south row and a new layout, which is not done.
      - sign-off ``ir``
    * - C2
      - The floorplan check passes a tag macro that touches its line macro,
