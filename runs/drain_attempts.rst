@@ -41,16 +41,16 @@ snoop.
 Attempts
 --------
 
-Each attempt is an RTL change on a branch of its own. Every one passed all
+Each attempt is an RTL change, kept as a patch on the RTL of commit 3313fc9
+in ``runs/patches/`` (``git apply`` takes it). Every one passed all
 twelve bench runs with the store, load and snoop figures at 71.11 GB/s,
 ``false_hit_store_gbps`` at 71.11 and a load latency of 5 on every bank.
-The figures below were run again on each branch's commit. The cell counts
+The figures below were run again on each attempt's final RTL. The cell counts
 and slack estimates come from synthesis alone (its estimate of the layout,
 103,448 cells and a miss of 129 ps on commit 3313fc9); no attempt was taken
 through the layout.
 
-1. Loads filtered by the write signature (branch ``drain-loadsig``, commit
-   104d1a6). A load reads a way's tag and byte-valid word in E1, and holds
+1. Loads filtered by the write signature (``drain_loadsig.patch``). A load reads a way's tag and byte-valid word in E1, and holds
    its line port in E2, only when the write signature of the slot that owns
    the way's line holds the load's line, since a load returns a hit only with
    a signature hit. The load address is hashed at the port, so the hit is
@@ -61,8 +61,7 @@ through the layout.
    pipeline and random runs, not proved). Synthesis: 106,212 cells, a miss
    of 152 ps; the hash now follows the load port's input delay of 585 ps,
    and the owner's hit reaches the tag macros' enables.
-2. Tag and line ports granted per way (branch ``drain-snoopway``, commit
-   dd9bf02). A snoop reads only the ways that hold a line of a live chunk it
+2. Tag and line ports granted per way (``drain_snoopway.patch``). A snoop reads only the ways that hold a line of a live chunk it
    must confirm, and a store only the ways of the slots whose write signature
    it hit. The drain keeps the other way in the same cycle and yields only to
    a request that needs its way. A register masks the tag compare of each way
@@ -70,8 +69,8 @@ through the layout.
    Synthesis: 106,531 cells; the snoop and store stations' valid bits, the
    drain's yield and the tag enables lengthen by 100 to 200 ps at ideal
    clocks.
-3. The tag and byte-valid word read a cycle before the line (branch
-   ``drain-tagahead``, commit e137cb5). The drain's use of the ports then
+3. The tag and byte-valid word read a cycle before the line
+   (``drain_tagahead.patch``). The drain's use of the ports then
    lines up with a load's E1 and E2, so a load costs the drain one cycle
    instead of two. The line read cannot wait, so a claim is made only when
    no load can hold that way's line port in the next cycle. Synthesis:
@@ -106,7 +105,7 @@ equivalence, scan and the mutation and coverage checks.
 Attempts 1 and 2 together
 -------------------------
 
-Attempt 4 joins attempts 1 and 2 (branch ``drain-combo``, commit fce34e9).
+Attempt 4 joins attempts 1 and 2 (``drain_combo.patch``).
 Stores, snoops and buffered writes still wait on every valid way of a load,
 while only the drain's claim takes the filtered load terms. One further
 change removes the last lost cycle at the default seed: a store of the next
@@ -123,8 +122,8 @@ unchanged. Sign-off's function checks on this RTL (``signoff run --only
 lock,design,bench,rtl,coverage,mutants``) passed bench (16 of 16, with
 ``bench_drain_gbps`` = 71.11), coverage and mutants, and ``rtl`` could not
 run without a layout. Six mutants survived, four of them new. For each of the
-four, a directed case added to ``test=corners`` on the branch
-``bench-survivors`` (commit 7f9b0f7) fails on a copy of the RTL with that
+four, a directed case added to ``test=corners`` (``drain_combo_bench.patch``,
+applied after ``drain_combo.patch``) fails on a copy of the RTL with that
 mutation made by hand and passes on the RTL itself. The mutation check was
 not run again on that bench.
 

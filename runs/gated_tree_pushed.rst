@@ -15,9 +15,11 @@ the registers.
 The trial ran on the tree stage of the flow of commit 3313fc9, before the
 tree stage's own repair, with placement wires, at the slow corner. Gates
 whose enable missed +60 ps were moved, and ``repair_design`` then buffered
-the enables that the copies made long. The scripts are
-``flow/gate_push.tcl`` and ``flow/gate_push_trial.tcl`` on the branch
-``gated-tree-trial`` (commit fc575e4).
+the enables that the copies made long. The scripts,
+``flow/gate_push.tcl`` and ``flow/gate_push_trial.tcl``, are kept as
+``runs/patches/gated_tree_trial.patch``. With the patch applied, the trial
+runs on the tree stage's database of ``build/flow`` (``PUSH_LEVELS`` and
+``PUSH_COPIES`` choose the levels and the largest number of copies).
 
 Results
 -------
