@@ -97,8 +97,9 @@ tree) at 496 ps; one of them, ``u_store.sc_line[22]``, launches the enable
 through bank 3's tag compare. Sign-off's path on commit 8d5a4dc is the same
 (gate clock 221 ps, register 484 ps, -129.0 ps). The cells on that path are
 SLVT already. The gated tree's depth, not the cells, sets this class: a
-shallower tree under the station gates, or the stations' moves computed a
-cycle earlier in the RTL, are the next attempts, and neither is made.
+shallower tree under the station gates was tried next and not kept
+(runs/gated_tree_pushed.rst); the stations' moves computed a cycle earlier in
+the RTL are not tried.
 
 The misses after the ECO by class, from a timing session outside sign-off
 on the final database of commit 8d5a4dc with sign-off's own SS parasitics
@@ -117,3 +118,13 @@ Banks' ``cand_way_set``                 19      -69.9
 Line and byte-valid macros' inputs      129     -62.6
 Other registers (15 groups)             89      -29.9 or better
 ======================================  ======  ==============
+
+Repeat from an empty build
+--------------------------
+
+The flow of commit 3313fc9, whose design, constraints and flow are those of
+8d5a4dc, ran again from an empty ``build/`` at 8 threads (``make handoff
+THREADS=8``). The closing ECO gave the same figures to the last digit
+(setup -151.81 ps, TNS -23.43 ns, hold +3.74 ps, 2,730 hold cells, 0 router
+violations, 0 unrouted nets). The stages took 104 s (placement), 849 s (the
+tree), 468 s (the route), 78 s (the ECO) and 15 s (the final stage).
