@@ -104,3 +104,4 @@ gated_tree_baseline,rtl_103448_cells,cts_tree_repair_design,-316.4,-27132.4,-45.
 gated_tree_one_level,rtl_103448_cells,cts_tree_repair_design,-284.0,-60505.2,-99.8,,,
 gated_tree_three_levels,rtl_103448_cells,cts_tree_repair_design,-274.0,-56967.7,-50.1,,,
 drain_combo_flow,rtl_108108_cells,eco_detailed_route,-367.42,-354532.23,4.85,,0,48807
+signoff_repeat_e8af9ea,rtl_103448_cells,signoff_slow_fast,-129.0,-15420,1.7,,0,47869

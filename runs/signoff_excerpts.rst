@@ -1,6 +1,26 @@
 Sign-off report excerpts
 ========================
 
+Repeat on commit e8af9ea
+------------------------
+
+The whole run was repeated on commit e8af9ea, with every flow stage built
+from an empty ``build/`` at 8 threads on commit 3313fc9 (the same flow
+inputs) and ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean
+checkout of e8af9ea on that build. The flow's own timing after the ECO,
+setup -151.81 ps, TNS -23.43 ns and hold +3.74 ps, and every sign-off figure
+came out as in the run below, and ``runs/signoff.csv`` did not change. The
+last check reported after 6,543 s::
+
+    SIGNOFF OPEN vsb (not signed off): 26 passed; open: slack, goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.129 ns (at least 0), u_store.sc_line[22]$_DFF_P_/QN
+      to u_store.u_sc_gate.u_cell/ENA; 483 of 46716 endpoints miss, by
+      15.42 ns in all [open: ...]
+    fail bench_drain_gbps: 67.93 (at least 71) [open: ...]
+
+``make targets`` passed each of its steps.
+
 Sign-off run on commit 8d5a4dc
 ------------------------------
 
