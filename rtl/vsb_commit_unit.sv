@@ -191,13 +191,15 @@ module vsb_commit_unit
 
   // Chunk counts have no reset, so a result for a tag from before a reset is dropped.
   // A write of the core number clears the count, which gives the tags a known start.
+  // The count also advances in the reset report cycle, so the chunk that the reset
+  // starts does not reuse the tag of the chunk that ran before it.
   always_ff @(posedge clk) begin
     if (rst_n && commit_take) begin
       older_count <= chunk_count;
     end
     if (core_number_write) begin
       chunk_count <= '0;
-    end else if (rst_n && (commit_take || abort_valid)) begin
+    end else if (rst_n && (block || commit_take || abort_valid)) begin
       chunk_count <= chunk_count + 2'd1;
     end
   end
@@ -247,7 +249,7 @@ module vsb_commit_unit
     end else if (block) begin
       abort_out_valid <= 1'b1;
       abort_out_cause <= ABORT_RESET;
-      abort_out_tag <= {core_number, chunk_count};
+      abort_out_tag <= {core_number, chunk_count + 2'd1};
       abort_out_epoch <= '0;
     end else begin
       abort_out_valid <= abort_valid;
@@ -324,6 +326,7 @@ module vsb_commit_unit
         send_index <= INDEX_BITS'(1);
       end else if (send_last) begin
         send_busy <= 1'b0;
+        send_live <= 1'b0;
       end else if (send_body) begin
         send_index <= send_index + 1'b1;
       end
@@ -337,11 +340,35 @@ module vsb_commit_unit
   logic [255:0] body_flit;
   logic [255:0] short_flit;
   logic [255:0] header_flit;
+  logic [HASH_BANKS*SIG_BITS-1:0] live_write;
+  logic [HASH_BANKS*SIG_BITS-1:0] live_read;
+  logic [HASH_BANKS*SIG_BITS-1:0] kept_write;
+  logic [HASH_BANKS*SIG_BITS-1:0] kept_read;
   logic [HASH_BANKS*SIG_BITS-1:0] send_write;
   logic [HASH_BANKS*SIG_BITS-1:0] send_read;
+  logic                           kept_clk;
 
-  assign send_write = write_flat[send_slot];
-  assign send_read = read_flat[send_slot];
+  assign live_write = write_flat[send_slot];
+  assign live_read = read_flat[send_slot];
+
+  // Copy the sending chunk's signatures
+  // The flash clear empties the slot at the end of the abort cycle, in which
+  // send_live is still high, and the freed slot may start a new chunk before the
+  // packet ends. The copy therefore keeps the chunk's bits for the later flits.
+  vsb_icg u_kept_gate (
+    .clk         (clk),
+    .enable      (send_live),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_write <= live_write;
+    kept_read <= live_read;
+  end
+
+  assign send_write = send_live ? live_write : kept_write;
+  assign send_read = send_live ? live_read : kept_read;
 
   always_comb begin
     if (send_index <= INDEX_BITS'(SIG_FLITS)) begin
