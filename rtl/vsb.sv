@@ -425,6 +425,7 @@ module vsb
   logic                        drain_slot;
   logic                        drain_enable;
   logic                        drain_missed;
+  logic                        drain_credit;
   logic [BANKS-1:0][SETS-1:0]  drain_hold;
   logic [BANKS-1:0]            drain_issue;
   logic [BANKS-1:0]            drain_ready;
@@ -516,6 +517,7 @@ module vsb
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
     .drain_missed (drain_missed),
+    .drain_credit (drain_credit),
     .drain_hold   (drain_hold[0]),
     .drain_issue  (drain_issue[0]),
     .drain_ready  (drain_ready[0]),
@@ -596,6 +598,7 @@ module vsb
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
     .drain_missed (drain_missed),
+    .drain_credit (drain_credit),
     .drain_hold   (drain_hold[1]),
     .drain_issue  (drain_issue[1]),
     .drain_ready  (drain_ready[1]),
@@ -676,6 +679,7 @@ module vsb
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
     .drain_missed (drain_missed),
+    .drain_credit (drain_credit),
     .drain_hold   (drain_hold[2]),
     .drain_issue  (drain_issue[2]),
     .drain_ready  (drain_ready[2]),
@@ -756,6 +760,7 @@ module vsb
     .drain_slot   (drain_slot),
     .drain_enable (drain_enable),
     .drain_missed (drain_missed),
+    .drain_credit (drain_credit),
     .drain_hold   (drain_hold[3]),
     .drain_issue  (drain_issue[3]),
     .drain_ready  (drain_ready[3]),
@@ -779,6 +784,7 @@ module vsb
   logic        st_group_slot;
   logic [5:0]  st_group_bit;
   logic [1:0]  overflow;
+  logic [1:0]  store_timeout;
   logic        sa_holding;
   logic [LINE_ADDR_BITS-1:0] sa_line;
   logic        sb_lookup;
@@ -813,6 +819,7 @@ module vsb
     .group_slot     (st_group_slot),
     .group_bit      (st_group_bit),
     .overflow       (overflow),
+    .timeout        (store_timeout),
     .hash_line      (st_hash_line),
     .hash_index     (st_hash_index),
     .sig_index      (st_sig_index),
@@ -974,6 +981,7 @@ module vsb
     .core_number     (core_number),
     .outstanding     (outstanding),
     .overflow        (overflow),
+    .timeout         (store_timeout),
     .short_room      (short_room),
     .abort_clear     (abort_clear),
     .abort_valid     (abort_valid_now),
@@ -1053,6 +1061,7 @@ module vsb
     .dr_data          (dr_data),
     .dr_mask          (dr_mask),
     .dr_credit        (dr_credit),
+    .dr_have          (drain_credit),
     .abort_out_valid  (abort_valid),
     .abort_out_cause  (abort_cause),
     .abort_out_tag    (abort_tag),

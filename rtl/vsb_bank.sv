@@ -81,6 +81,7 @@ module vsb_bank
   input  logic                 drain_slot,
   input  logic                 drain_enable,
   input  logic                 drain_missed,
+  input  logic                 drain_credit,
   input  logic [SETS-1:0]      drain_hold,
   input  logic                 drain_issue,
   output logic                 drain_ready,
@@ -332,6 +333,9 @@ module vsb_bank
   // one in which it held back a store or snoop, so that neither starves.
   // The claim yields to any buffered write of its way, whether or not that write can
   // retire in this cycle, so that it never waits on the store stations.
+  // The claim is made only while the drain holds a credit, from a registered flag,
+  // because a claim without one would hold the way from the buffer for as long as
+  // L2 keeps its credits.
   logic drain_turn;
   logic drain_yield;
 
@@ -354,8 +358,8 @@ module vsb_bank
 
   assign store_first = sa_tag_need && !drain_wait;
 
-  assign cand_ready[0] = cand_found[0] && !ld1_read[0] && !ld2_read[0] && !store_first && (!buffer_holds[0] || drain_turn) && !drain_yield;
-  assign cand_ready[1] = cand_found[1] && !ld1_read[1] && !ld2_read[1] && !store_first && (!buffer_holds[1] || drain_turn) && !drain_yield;
+  assign cand_ready[0] = cand_found[0] && drain_credit && !ld1_read[0] && !ld2_read[0] && !store_first && (!buffer_holds[0] || drain_turn) && !drain_yield;
+  assign cand_ready[1] = cand_found[1] && drain_credit && !ld1_read[1] && !ld2_read[1] && !store_first && (!buffer_holds[1] || drain_turn) && !drain_yield;
   assign cand_way = !cand_ready[0];
   assign cand_set = cand_way_set[cand_way];
   assign drain_claim = |cand_ready;
@@ -763,7 +767,7 @@ module vsb_bank
 
   // Pick the next line to drain in each way, skipping buffered writes and
   // the sets that stores still have to look up. Search once with the current
-  // candidate and once without it, and let the claim choose between the two at
+  // candidate and once without it, and let the issue choose between the two at
   // the end, so that the claim stays off the search.
   logic [1:0][1:0][SETS-1:0] cand_vector;
   logic [1:0][1:0]           search_found;
@@ -816,10 +820,11 @@ module vsb_bank
     end
   end
 
-  // Leave out the claimed line, which the drain may take in this cycle
+  // Leave out the line that the drain takes in this cycle. A claim that
+  // issues nothing keeps its line for the next cycle.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (drain_claim && cand_way == 1'(w)) begin
+      if (drain_issue && cand_way == 1'(w)) begin
         cand_next_found[w] = search_found[1][w];
         cand_next_set[w] = search_set[1][w];
       end else begin

@@ -77,6 +77,7 @@ module vsb_commit_unit
   output logic [511:0]                          dr_data,
   output logic [63:0]                           dr_mask,
   input  logic                                  dr_credit,
+  output logic                                  dr_have,
 
   // Abort port
   output logic                                  abort_out_valid,
@@ -436,11 +437,13 @@ module vsb_commit_unit
       issue_q <= 1'b0;
       has_lines_q <= 1'b0;
       dr_credits <= 4'(DRAIN_CREDITS);
+      dr_have <= 1'b1;
       dr_valid <= 1'b0;
     end else begin
       issue_q <= issue_any;
       has_lines_q <= has_lines[older];
       dr_credits <= dr_credits - 4'(issue_any) + 4'(dr_credit);
+      dr_have <= dr_credit || (|dr_credits[3:1]) || (dr_credits[0] && !issue_any);
       dr_valid <= issue_q;
     end
   end

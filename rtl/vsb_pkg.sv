@@ -21,7 +21,7 @@ package vsb_pkg;
   localparam int SLOTS = 2;
   localparam int COMMIT_CREDITS = 8;
   localparam int DRAIN_CREDITS = 8;
-  localparam int SNOOP_TAG_WAIT = 16;
+  localparam int TAG_WAIT_LIMIT = 16;
 
   // Seed rows: one 34-bit row per index bit per hash bank
   localparam int SEED_BITS = HASH_BANKS * SIG_INDEX_BITS * LINE_ADDR_BITS;

@@ -58,6 +58,7 @@ module vsb_snoop_unit
   input  logic [5:0]                                core_number,
   input  logic [3:0]                                outstanding,
   input  logic [1:0]                                overflow,
+  input  logic [1:0]                                timeout,
   input  logic                                      short_room,
 
   // Decisions
@@ -236,7 +237,7 @@ module vsb_snoop_unit
   assign s2_bank = s2_line[1:0];
   assign s2_need_tags = s2_valid && s2_op == OP_LINE && (|(write_hit & live & ~read_hit));
   assign s2_grant = tag_grant[s2_bank];
-  assign s2_timeout = s2_wait == 4'(SNOOP_TAG_WAIT - 1);
+  assign s2_timeout = s2_wait == 4'(TAG_WAIT_LIMIT - 1);
   assign s2_leave = !s2_need_tags || s2_grant || s2_timeout;
   assign s2_take = !s2_valid || s2_leave;
   assign sn_set = s2_line[7:2];
@@ -363,16 +364,19 @@ module vsb_snoop_unit
     end
   end
 
-  // Hold overflows until a cycle without another decision
+  // Hold overflows and store timeouts until a cycle without another decision
   logic [1:0] overflow_held;
+  logic [1:0] timeout_held;
   logic       decision_busy;
-  logic       take_overflow;
+  logic       take_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_held <= '0;
+      timeout_held <= '0;
     end else begin
-      overflow_held <= ((take_overflow ? 2'b00 : overflow_held) | overflow) & ~clear;
+      overflow_held <= ((take_store ? 2'b00 : overflow_held) | overflow) & ~clear;
+      timeout_held <= ((take_store ? 2'b00 : timeout_held) | timeout) & ~clear;
     end
   end
 
@@ -411,13 +415,15 @@ module vsb_snoop_unit
   end
 
   assign decision_busy = (|snoop_conflict) || (s4_valid && s4_op == OP_SIG);
-  assign take_overflow = !decision_busy && (|overflow_held);
-  assign conflict = decision_busy ? snoop_conflict : (take_overflow ? (overflow_held & live) : 2'b00);
+  assign take_store = !decision_busy && (|(overflow_held | timeout_held));
+  assign conflict = decision_busy ? snoop_conflict : (take_store ? ((overflow_held | timeout_held) & live) : 2'b00);
 
-  // Abort the conflicting chunk, and the running chunk behind an older one
+  // Abort the conflicting chunk, and the running chunk behind an older one.
+  // Held store requests are taken together, and an overflow among them gives
+  // the cause, because it tells the core that the chunk is too large.
   assign abort_valid = |conflict;
   assign abort_older = conflict[older];
-  assign abort_cause = decision_busy ? snoop_cause : ABORT_OVERFLOW;
+  assign abort_cause = decision_busy ? snoop_cause : ((|(overflow_held & live)) ? ABORT_OVERFLOW : ABORT_TIMEOUT);
   assign abort_recall = abort_older && older_started;
 
   always_comb begin

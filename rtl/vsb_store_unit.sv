@@ -29,6 +29,7 @@ module vsb_store_unit
   output logic                                      group_slot,
   output logic [5:0]                                group_bit,
   output logic [1:0]                                overflow,
+  output logic [1:0]                                timeout,
 
   // Hash and signatures
   output logic [LINE_ADDR_BITS-1:0]                 hash_line,
@@ -365,6 +366,7 @@ module vsb_store_unit
   logic       sa_go_alloc;
   logic       sa_leave;
   logic       sa_killed;
+  logic       sa_expired;
 
   assign sa_hit = sa_hit_q;
   assign sa_ways = sa_bank_ways;
@@ -375,11 +377,11 @@ module vsb_store_unit
   assign sa_order_wait = sb_lookup_q && (|(sb_bank_hot & sa_bank_hot)) && sb_set == sa_set;
   assign sa_killed = sa_valid && clear[sa_own_slot];
   assign sa_overflow = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_full_own;
-  assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sa_bank_grant && sb_free;
+  assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sa_bank_grant && sb_free && !sa_expired;
   assign sa_try_alloc = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_has_free && !sa_order_wait && sb_free;
   assign sa_go_lookup = sa_try_lookup && sb_take;
   assign sa_go_alloc = (sa_try_alloc || (sa_store && sa_alloc_done)) && sb_take;
-  assign sa_leave = sa_go_lookup || sa_go_alloc || sa_overflow || (sa_store && sa_zero) || (sa_valid && sa_commit && sb_take);
+  assign sa_leave = sa_go_lookup || sa_go_alloc || sa_overflow || sa_expired || (sa_store && sa_zero) || (sa_valid && sa_commit && sb_take);
   // Move the stations without the flash clear, which only drops what it kills at
   // the end of the cycle. This keeps the abort decision off the station enables.
   assign sa_load = !sa_valid || sa_leave;
@@ -397,11 +399,34 @@ module vsb_store_unit
       sa_want_tags[b] = sa_store && !sa_zero && !sa_alloc_done && sa_first && sa_hit && sa_bank_hot[b];
       sa_pending[b] = sa_store && sa_alloc_done && sa_bank_hot[b];
       sa_tag_write[b] = sa_store && !sa_zero && !sa_alloc_done && !sa_tag_done && !sa_order_wait && sa_bank_hot[b];
-      sa_tag_need[b] = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sb_free && sa_bank_hot[b];
+      sa_tag_need[b] = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sb_free && !sa_expired && sa_bank_hot[b];
     end
   end
 
   assign sa_pending_way = sa_alloc_way_q;
+
+  // Count the cycles in which a store that hit its write signature asked for
+  // the tags and lost them. Loads take the port first and never wait, so the
+  // store gives up after TAG_WAIT_LIMIT of them, leaves without its lookup and
+  // aborts its chunk with cause timeout. The flag is a one-cycle registered
+  // pulse and the count restarts from the registered first-cycle bit, so that
+  // the station handshake drives none of these flops.
+  localparam int WAIT_BITS = $clog2(TAG_WAIT_LIMIT);
+
+  logic [WAIT_BITS-1:0] sa_refused;
+  logic                 sa_refuse;
+
+  assign sa_refuse = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sb_free && !sa_bank_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sa_refused <= '0;
+      sa_expired <= 1'b0;
+    end else begin
+      sa_refused <= (sa_first ? '0 : sa_refused) + WAIT_BITS'(sa_refuse);
+      sa_expired <= sa_refuse && !sa_first && sa_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1) && !sa_killed;
+    end
+  end
 
   // Keep the way whose tag the store wrote at this station. A younger store
   // to the set of a lookup at the compare station writes nothing, because
@@ -502,14 +527,21 @@ module vsb_store_unit
     end
   end
 
-  // Report an overflow, which aborts the store's chunk
+  // Report an overflow or a timeout, which aborts the store's chunk
   always_comb begin
     overflow = '0;
+    timeout = '0;
     if (sa_overflow && !sa_killed) begin
       overflow[sa_own_slot] = 1'b1;
     end
     if (sb_valid && !sb_commit && sb_overflow && !sb_killed) begin
       overflow[sb_own_slot] = 1'b1;
+    end
+    if (sa_expired && !sa_killed) begin
+      timeout[sa_own_slot] = 1'b1;
+    end
+    if (sb_expired && !sb_killed) begin
+      timeout[sb_own_slot] = 1'b1;
     end
   end
 
@@ -528,6 +560,7 @@ module vsb_store_unit
   logic       sb_ports;
   logic       sb_go;
   logic       sb_leave;
+  logic       sb_expired;
 
   assign sb_ways = sb_bank_ways;
   assign sb_owners = sb_bank_owners;
@@ -572,8 +605,8 @@ module vsb_store_unit
   end
 
   assign sb_ports = !sb_read || (sb_bank_line_grant[sb_src] && (sb_kind_next != KIND_COPY || sb_bank_bv_grant));
-  assign sb_go = sb_valid && !sb_commit && !sb_overflow && !sb_wait && sb_bank_room && sb_ports;
-  assign sb_leave = sb_go || (sb_valid && sb_commit) || (sb_valid && sb_overflow);
+  assign sb_go = sb_valid && !sb_commit && !sb_overflow && !sb_wait && sb_bank_room && sb_ports && !sb_expired;
+  assign sb_leave = sb_go || (sb_valid && sb_commit) || (sb_valid && sb_overflow) || sb_expired;
   assign sb_take = !sb_valid || sb_leave;
 
   always_comb begin
@@ -652,6 +685,24 @@ module vsb_store_unit
     end
     if (sb_first) begin
       sb_match_held <= sb_bank_match;
+    end
+  end
+
+  // Bound the wait for the line and byte-valid reads the same way, since loads
+  // take those ports first. Cycles spent waiting for buffer room or for a way of
+  // the older chunk are not counted.
+  logic [WAIT_BITS-1:0] sb_refused;
+  logic                 sb_refuse;
+
+  assign sb_refuse = sb_valid && !sb_commit && !sb_overflow && !sb_wait && sb_read && !sb_ports;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_refused <= '0;
+      sb_expired <= 1'b0;
+    end else begin
+      sb_refused <= (sb_first ? '0 : sb_refused) + WAIT_BITS'(sb_refuse);
+      sb_expired <= sb_refuse && !sb_first && sb_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1) && !sb_killed;
     end
   end
 
