@@ -17,6 +17,9 @@ package vsb_model_pkg;
   localparam int PROVISIONAL_CYCLES = 24;
   localparam int SNOOP_STALL_LIMIT = 64;
   localparam int COMMIT_READY_DELAY = 2;
+  localparam int STORE_TAG_WAIT = 16;
+  localparam int STORE_WAIT_READY = 6;
+  localparam int LOAD_BANK_HISTORY = 1000;
 
   typedef bit [LINE_ADDR_BITS-1:0] line_t;
 
@@ -230,6 +233,7 @@ package vsb_model_pkg;
     bit [SEED_BITS-1:0] seeds;
     bit [5:0] core_number;
     bit core_known;
+    bit count_known;
     bit [1:0] chunk_count;
 
     // Block state
@@ -243,10 +247,13 @@ package vsb_model_pkg;
     int reset_fall;
     int reset_rise;
     bit pin_low;
+    int reset_extra_counts;
 
     // Pipelines and expectations
     load_record loads[$];
     store_record settling[$];
+    store_record hit_stores[$];
+    int bank_loads[BANKS][$];
     int ready_count;
     expectation open[$];
     expectation snoop_history[$];
@@ -286,7 +293,9 @@ package vsb_model_pkg;
       seeds = '0;
       core_number = '0;
       core_known = 0;
+      count_known = 0;
       chunk_count = '0;
+      reset_extra_counts = 0;
       epoch = '0;
       running = null;
       older = null;
@@ -339,9 +348,16 @@ package vsb_model_pkg;
       seeds = value;
     endfunction
 
+    // A write of the core number also clears the chunk count, and the running chunk's tag follows both
     function void set_core(bit [5:0] value);
       core_number = value;
       core_known = 1;
+      count_known = 1;
+      chunk_count = '0;
+      if (running != null) begin
+        running.tag = {value, 2'd0};
+        running.has_alt = 0;
+      end
     endfunction
 
     // Chunk creation and tags
@@ -550,6 +566,7 @@ package vsb_model_pkg;
         in_reset = 1;
         reset_fall = now;
         reset_rise = NEVER;
+        reset_extra_counts = 0;
         note("reset pin low");
         foreach (loads[i])
           loads[i].in_reset = 1;
@@ -562,6 +579,11 @@ package vsb_model_pkg;
       end
       if (!in_reset)
         return 0;
+
+      // Count a commit or an abort that slips in before the synchronizer passes the reset
+      if (alive && now < reset_fall + 4 &&
+          ((s.st_valid && s.st_ready && s.st_commit) || (s.abort_valid && s.abort_cause != ABORT_RESET)))
+        reset_extra_counts++;
 
       // Outputs quiet once the synchronizer has passed the reset
       if (now >= reset_fall + 4) begin
@@ -600,6 +622,7 @@ package vsb_model_pkg;
     endfunction
 
     function void leave_reset(port_sample_t s);
+      check_reset_tag(s.abort_tag);
       if (s.abort_epoch != '0)
         fail($sformatf("reset abort epoch %0d, expected 0", s.abort_epoch));
       if (core_known && s.abort_tag[7:2] != core_number)
@@ -632,6 +655,30 @@ package vsb_model_pkg;
       clear_counters();
       last_abort_cycle = now;
       note($sformatf("reset report, chunk tag %02x", s.abort_tag));
+    endfunction
+
+    // The first chunk after a reset takes the next count, so it never reuses the tag of the chunk before
+    function void check_reset_tag(bit [7:0] tag);
+      bit [1:0] base[$];
+      bit ok;
+      string allowed;
+      if (!count_known || !core_known || running == null)
+        return;
+      base.push_back(running.tag[1:0]);
+      if (running.has_alt)
+        base.push_back(running.tag_alt[1:0]);
+      ok = 0;
+      allowed = "";
+      foreach (base[i])
+        for (int extra = 0; extra <= reset_extra_counts; extra++) begin
+          bit [7:0] expected;
+          expected = {core_number, base[i] + 2'd1 + 2'(extra)};
+          ok |= (tag == expected);
+          allowed = {allowed, $sformatf(" %02x", expected)};
+        end
+      if (!ok)
+        fail($sformatf("reset abort tag %02x, expected%s (chunk count of running chunk %02x plus one)",
+                       tag, allowed, running.tag));
     endfunction
 
     // Abort port
@@ -743,10 +790,37 @@ package vsb_model_pkg;
       return 0;
     endfunction
 
+    // A store of the running chunk that hit a write signature and lost its bank's tag port to loads
+    function bit store_timeout_allowed(chunk c, int decided);
+      foreach (hit_stores[i]) begin
+        store_record r;
+        int loads_seen;
+        int bank;
+        r = hit_stores[i];
+        if (r.owner != c || decided - r.cycle < STORE_TAG_WAIT)
+          continue;
+        if (ready_count - r.ready_mark > STORE_WAIT_READY)
+          continue;
+        bank = bank_of(r.line);
+        loads_seen = 0;
+        foreach (bank_loads[bank][k])
+          if (bank_loads[bank][k] >= r.cycle && bank_loads[bank][k] < decided)
+            loads_seen++;
+        if (loads_seen >= STORE_TAG_WAIT) begin
+          note($sformatf("timeout allowed by store of line %09x taken at %0d, %0d loads on bank %0d",
+                         r.line, r.cycle, loads_seen, bank));
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Find an expectation or a recent snoop that allows this abort
     function bit justify_abort(int cause, chunk oldest);
       if (oldest == null)
         return 0;
+      if (cause == ABORT_TIMEOUT && oldest == running && store_timeout_allowed(oldest, now - 1))
+        return 1;
       if (oldest.state == DRAINING) begin
         // Only a conflict taken before the success may still abort it
         foreach (open[i])
@@ -838,6 +912,9 @@ package vsb_model_pkg;
       line_t line;
       int index[HASH_BANKS];
       line = s.ld_addr[ADDR_BITS-1:6];
+      bank_loads[bank_of(line)].push_back(now);
+      while (bank_loads[bank_of(line)][0] < now - LOAD_BANK_HISTORY)
+        void'(bank_loads[bank_of(line)].pop_front());
       r = new();
       r.cycle = now;
       r.line = line;
@@ -973,6 +1050,13 @@ package vsb_model_pkg;
       record.cycle = now;
       record.ready_mark = ready_count;
       line_indices(line, record.index);
+
+      // Keep the recent stores that may read tags, for a later timeout
+      if (wr_member_any(running, line, now - 1) || (older != null && wr_member_any(older, line, NEVER))) begin
+        hit_stores.push_back(record);
+        while (hit_stores.size() > 32 || hit_stores[0].owner != running)
+          void'(hit_stores.pop_front());
+      end
       for (int b = 0; b < HASH_BANKS; b++)
         if (running.wr_any[record.index[b]] == NEVER)
           running.wr_any[record.index[b]] = now;
@@ -1294,10 +1378,12 @@ package vsb_model_pkg;
         expected = packet_owner.wr_sig[256*packet_index +: 256];
       else
         expected = packet_owner.rd_sig[256*(packet_index - SIG_FLITS) +: 256];
-      // Flits of a chunk aborted during its packet may carry cleared bits
-      if (flit != expected && packet_owner.state != ABORTED)
-        fail($sformatf("commit flit %0d of tag %02x: got %064x expected %064x",
-                       packet_index + 1, packet_owner.tag, flit, expected));
+      // A header in the cycle after its chunk's abort was decided may be followed by cleared flits
+      if (flit != expected && !(flit == '0 && packet_owner.abort_cycle < packet_owner.header_cycle))
+        fail($sformatf("commit flit %0d of tag %02x%s: got %064x expected %064x",
+                       packet_index + 1, packet_owner.tag,
+                       packet_owner.state == ABORTED ? $sformatf(" (aborted at %0d)", packet_owner.abort_cycle) : "",
+                       flit, expected));
       packet_index++;
       packet_left--;
       if (packet_left == 0) begin

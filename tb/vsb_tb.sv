@@ -195,6 +195,7 @@ module vsb_tb;
   int aborts_seen = 0;
   int last_abort_seen = -1000;
   int last_abort_cause = 0;
+  bit [7:0] last_abort_tag = '0;
 
   // Feeders
   int store_feed = 0;
@@ -211,6 +212,7 @@ module vsb_tb;
   int dr_delay_max = 3;
   bit cm_hold = 0;
   bit dr_hold = 0;
+  int dr_pulse_at = -1;
 
   typedef struct {
     bit [7:0] tag;
@@ -360,6 +362,7 @@ module vsb_tb;
       aborts_seen++;
       last_abort_seen = cycle_count;
       last_abort_cause = s.abort_cause;
+      last_abort_tag = s.abort_tag;
       latest_abort_epoch = s.abort_epoch;
       restart_at = cycle_count + restart_delay;
     end
@@ -491,7 +494,11 @@ module vsb_tb;
       void'(cm_returns.pop_front());
       cm_credit <= 1'b1;
     end
-    if (!dr_hold && dr_returns.size() != 0 && dr_returns[0] <= cycle_count + 1) begin
+    // A pulse set by a case returns one owed credit in that exact cycle, even while L2 holds the others
+    if (dr_pulse_at == cycle_count + 1 && dr_returns.size() != 0) begin
+      void'(dr_returns.pop_front());
+      dr_credit <= 1'b1;
+    end else if (!dr_hold && dr_returns.size() != 0 && dr_returns[0] <= cycle_count + 1) begin
       void'(dr_returns.pop_front());
       dr_credit <= 1'b1;
     end
@@ -1052,10 +1059,8 @@ module vsb_tb;
     for (int i = 0; i < SEED_BITS; i += 32)
       random_seeds[i +: 32] = urand();
     shadow_seeds = random_seeds;
-    ring_write(8'h50, {10'h0, core_number});
     write_shadow(shadow_seeds);
     ring_write(8'h51, 16'h1);
-    model.set_core(core_number);
 
     // Reset with the copy pending, since both slots are certainly free inside a reset
     core_reset();
@@ -1064,6 +1069,10 @@ module vsb_tb;
     if (active_seeds != shadow_seeds)
       $display("bring-up: active seeds differ from the shadow set (copy pending %0d), using the active set", value[0]);
     model.set_seeds(active_seeds);
+
+    // Write the core number only now, because the chunk count that it clears decides every later reset tag
+    ring_write(8'h50, {10'h0, core_number});
+    model.set_core(core_number);
     ring_expect(8'h50, {10'h0, core_number}, 16'h003f);
   endtask
 
@@ -1254,6 +1263,33 @@ module vsb_tb;
     return flat;
   endfunction
 
+  // A core reset with the block idle, right after a write of the core number
+  task automatic reset_count_case();
+    bit [5:0] saved;
+    bit [7:0] expected;
+    int aborts_before;
+    saved = core_number;
+    core_number = 6'd37;
+    ring_write(8'h50, {10'h0, core_number});
+    model.set_core(core_number);
+    ring_expect(8'h52, 16'h0000, 16'h00c0);
+    wait_cycles(10);
+
+    aborts_before = aborts_seen;
+    expected = {core_number, 2'd1};
+    core_reset(6);
+    $display("reset: reset report tag %02x after core number %02x, expected %02x", last_abort_tag, core_number, expected);
+    if (aborts_seen != aborts_before + 1 || last_abort_cause != ABORT_RESET)
+      model.fail($sformatf("bench: %0d reports after the reset, last cause %0d", aborts_seen - aborts_before, last_abort_cause));
+    ring_expect(8'h52, 16'h0040, 16'h00c0);
+    check_status();
+
+    core_number = saved;
+    ring_write(8'h50, {10'h0, core_number});
+    model.set_core(core_number);
+    wait_cycles(10);
+  endtask
+
   // Resets alone in mid-traffic
   task automatic test_reset();
     int start;
@@ -1262,6 +1298,9 @@ module vsb_tb;
     bit [15:0] value;
     bit [SEED_BITS-1:0] seeds_after;
     int drained_before;
+
+    step("reset: core reset of an idle block after a write of the core number");
+    reset_count_case();
 
     step("reset: core reset in the middle of a commit packet");
     fill(26'h700, 40);
@@ -1612,6 +1651,84 @@ module vsb_tb;
     end
   endtask
 
+  // A commit request whose header takes the last credit, and whose chunk a line snoop aborts before its body.
+  // With reuse_slot, the running chunk then closes, so that a new chunk runs in the freed slot and stores and
+  // loads there before the credits return.
+  task automatic aborted_request_case(bit reuse_slot);
+    bit [ADDR_BITS-1:0] line;
+    bit [ADDR_BITS-1:0] snooped;
+    bit [7:0] tag;
+    int header_at;
+    int aborts_before;
+    int start;
+    step($sformatf("recall: commit request body after its chunk's abort%s", reuse_slot ? ", new chunk in the freed slot" : ""));
+    wait_cycles(40);
+    if (model.commit_credits_used != 0)
+      model.fail($sformatf("bench: %0d commit credits out before the aborted request", model.commit_credits_used));
+
+    // Eight lines loaded and stored
+    for (int i = 0; i < 8; i++) begin
+      line = line_addr(26'hEC0 + 26'(reuse_slot), 24 + i, i % 4);
+      push_load(line, '1);
+      push_store(line, '1);
+    end
+    snooped = line_addr(26'hEC0 + 26'(reuse_slot), 27, 3);
+    wait_stores_done();
+    wait_cycles(12);
+
+    // Leave one credit for the header
+    cm_hold = 1;
+    for (int i = 0; i < COMMIT_CREDITS - 1; i++)
+      push_signature(8'hc8 + 8'(i), quiet_signature());
+    wait_snoops_done();
+    wait_cycles(12);
+    push_commit();
+    wait_stores_done();
+    start = cycle_count;
+    while (model.packet_left == 0 && cycle_count - start < 200)
+      @(cycle_done);
+    if (model.packet_left == 0 || model.packet_index != 0) begin
+      model.fail("bench: commit request did not stop after its header");
+      cm_hold = 0;
+      return;
+    end
+    header_at = cycle_count - 1;
+    tag = model.older_tag();
+
+    // Abort the sending chunk by a line snoop four cycles after its header
+    aborts_before = aborts_seen;
+    push_line_snoop(snooped, header_at + 4);
+    wait_aborts(aborts_before + 1);
+    $display("recall: request %02x stopped after its header at %0d, abort at %0d with cause %0d",
+             tag, header_at, last_abort_seen, last_abort_cause);
+
+    if (reuse_slot) begin
+      push_store(line_addr(26'hED0, 40, 1), '1);
+      push_commit();
+      for (int i = 0; i < 8; i++) begin
+        line = line_addr(26'hED8, 41 + i, i % 4);
+        push_store(line, '1);
+        push_load(line, '1);
+      end
+      // Bound the wait, since the credits that the request needs are still held
+      start = cycle_count;
+      while (directed_stores() && cycle_count - start < 100)
+        @(cycle_done);
+      wait_cycles(12);
+      if (model.older_state() != WAITING)
+        model.fail($sformatf("closed chunk in state %0d before the credits return, expected waiting in the freed slot",
+                             model.older_state()));
+    end else
+      wait_cycles(20);
+    cm_hold = 0;
+    wait_stores_done();
+    wait_cycles(40);
+    if (reuse_slot) begin
+      wait_older_gone();
+      commit_and_drain();
+    end
+  endtask
+
   // Recalls, restarts and tag reuse
   task automatic test_recall();
     bit [7:0] tag;
@@ -1720,6 +1837,9 @@ module vsb_tb;
     step("recall: commit request stalled for credits after each flit");
     load_feed = 0;
     credit_stall_case();
+
+    aborted_request_case(0);
+    aborted_request_case(1);
     quiesce();
     check_counters();
   endtask
@@ -1900,6 +2020,165 @@ module vsb_tb;
       load_feed = 0;
       wait_cycles(20);
     end
+  endtask
+
+  // A store behind a load stream that holds its bank's tag port. The running chunk holds way 0 of sets 0 to 11
+  // of bank 2, and a load of one of those lines is presented in every cycle. A store that hits a write
+  // signature needs the tags of its set, so it loses the port in every cycle. It must abort its chunk with
+  // cause timeout after 16 cycles at the signature station. Presented in cycle P, it reaches that station in
+  // P + 2, so the abort is decided by P + 18 and reported by P + 19. The bound adds five cycles for the
+  // decision and the report.
+  localparam int TIMEOUT_BANK = 2;
+  localparam int TIMEOUT_HELD = 12;
+  localparam int TIMEOUT_LOADS = 300;
+  localparam int TIMEOUT_BOUND = 24;
+  localparam int TIMEOUT_READY = 8;
+  localparam int MISS_TAKEN_SLACK = 4;
+
+  task automatic store_timeout_case(bit true_hit, bit both_ways, bit partial);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held[TIMEOUT_HELD];
+    bit [ADDR_BITS-1:0] line;
+    bit [SIG_FLAT-1:0] written;
+    bit [7:0] tag;
+    line_t list[$];
+    int set;
+    int start;
+    int aborts_before;
+    int ready_at;
+    bit found;
+    string kind;
+
+    base = 26'h2e0_0000 + 26'({true_hit, both_ways, partial} << 12);
+    set = 30 + {true_hit, both_ways, partial};
+    kind = true_hit ? "write-signature hit" : "false write-signature hit";
+    kind = {kind, both_ways ? ", both ways valid" : ", one way valid"};
+    kind = {kind, partial ? ", partial mask" : ", full mask"};
+    step($sformatf("pipeline: store behind a load stream on its bank (%s)", kind));
+
+    // Lines of the running chunk: 12 sets of the bank, and one or two lines of the store's set
+    list.delete();
+    for (int i = 0; i < TIMEOUT_HELD; i++) begin
+      held[i] = line_addr(base, i, TIMEOUT_BANK);
+      push_store(held[i], '1);
+      list.push_back(line_of(held[i]));
+    end
+    if (true_hit || both_ways) begin
+      push_store(line_addr(base + 26'h2, set, TIMEOUT_BANK), '1);
+      list.push_back(line_of(line_addr(base + 26'h2, set, TIMEOUT_BANK)));
+    end
+    if (!true_hit || both_ways) begin
+      push_store(line_addr(base + 26'h1, set, TIMEOUT_BANK), '1);
+      list.push_back(line_of(line_addr(base + 26'h1, set, TIMEOUT_BANK)));
+    end
+    written = model.signature_of(list);
+
+    // The held line hits for real, or a new line whose signature bits the others set hits falsely
+    if (true_hit)
+      line = line_addr(base + 26'h2, set, TIMEOUT_BANK);
+    else begin
+      found = 0;
+      for (int k = 0; k < 262144 && !found; k++) begin
+        line = line_addr(base + 26'h100 + 26'(k), set, TIMEOUT_BANK);
+        found = in_flat(written, line_of(line));
+      end
+      if (!found) begin
+        model.fail("bench: no false write-signature hit found for the timeout case");
+        return;
+      end
+    end
+    wait_stores_done();
+    wait_cycles(STORE_SETTLE + 6);
+
+    // Loads from two cycles before the store, then the store and eight stores to other banks
+    start = cycle_count + 6;
+    for (int k = 0; k < TIMEOUT_LOADS; k++)
+      push_load(held[k % TIMEOUT_HELD], '1, start - 2 + k);
+    push_store(line, partial ? 64'h0000_ffff_0000_00ff : '1, start);
+    for (int j = 0; j < 8; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (TIMEOUT_BANK + 1 + j % 3) % BANKS), '1, start);
+    tag = model.running_tag();
+    aborts_before = aborts_seen;
+    while (cycle_count <= start + TIMEOUT_BOUND)
+      @(cycle_done);
+    if (aborts_seen == aborts_before)
+      model.fail($sformatf("store presented at %0d behind a load stream on bank %0d (%s): no timeout abort by %0d, st_ready %0d",
+                           start, TIMEOUT_BANK, kind, start + TIMEOUT_BOUND, st_ready));
+    else if (last_abort_cause != ABORT_TIMEOUT || last_abort_tag != tag)
+      model.fail($sformatf("store held by a load stream (%s): abort at %0d with cause %0d tag %02x, expected cause %0d tag %02x",
+                           kind, last_abort_seen, last_abort_cause, last_abort_tag, ABORT_TIMEOUT, tag));
+    else begin
+      ready_at = -1;
+      while (cycle_count <= last_abort_seen + TIMEOUT_READY && ready_at < 0) begin
+        if (st_ready === 1'b1)
+          ready_at = cycle_count;
+        @(cycle_done);
+      end
+      $display("pipeline: timeout abort %0d cycles after the store, st_ready high %0d cycles after the abort",
+               last_abort_seen - start, ready_at - last_abort_seen);
+      if (ready_at < 0)
+        model.fail($sformatf("st_ready still low %0d cycles after the timeout abort at %0d", TIMEOUT_READY, last_abort_seen));
+    end
+
+    // Let the stream end, then drain whatever the chunk holds
+    while (load_queue.size() != 0)
+      @(cycle_done);
+    wait_stores_done();
+    wait_cycles(12);
+    commit_and_drain();
+  endtask
+
+  // The same load stream with a store that misses the write signature, which writes its tag without reading any
+  task automatic store_miss_case();
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held[TIMEOUT_HELD];
+    bit [ADDR_BITS-1:0] line;
+    bit [SIG_FLAT-1:0] written;
+    line_t list[$];
+    int start;
+    int stores0;
+    int aborts_before;
+    step("pipeline: store that misses the write signature, behind a load stream on its bank");
+    base = 26'h2e8_0000;
+    list.delete();
+    for (int i = 0; i < TIMEOUT_HELD; i++) begin
+      held[i] = line_addr(base, i, TIMEOUT_BANK);
+      push_store(held[i], '1);
+      list.push_back(line_of(held[i]));
+    end
+    written = model.signature_of(list);
+    line = '0;
+    for (int k = 0; k < 4096; k++) begin
+      line = line_addr(base + 26'h100 + 26'(k), 30, TIMEOUT_BANK);
+      if (!in_flat(written, line_of(line)))
+        break;
+    end
+    wait_stores_done();
+    wait_cycles(STORE_SETTLE + 6);
+
+    start = cycle_count + 6;
+    for (int k = 0; k < TIMEOUT_LOADS; k++)
+      push_load(held[k % TIMEOUT_HELD], '1, start - 2 + k);
+    push_store(line, '1, start);
+    for (int j = 0; j < 8; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (TIMEOUT_BANK + 1 + j % 3) % BANKS), '1, start);
+    aborts_before = aborts_seen;
+    while (cycle_count < start)
+      @(cycle_done);
+    stores0 = stores_taken;
+    wait_cycles(9 + MISS_TAKEN_SLACK);
+    if (stores_taken - stores0 != 9)
+      model.fail($sformatf("store that misses the write signature behind a load stream: %0d of 9 stores taken in %0d cycles",
+                           stores_taken - stores0, 9 + MISS_TAKEN_SLACK));
+    while (load_queue.size() != 0)
+      @(cycle_done);
+    if (aborts_seen != aborts_before)
+      model.fail($sformatf("store that misses the write signature behind a load stream: abort with cause %0d", last_abort_cause));
+    wait_stores_done();
+    wait_cycles(12);
+    push_load(line, '1);
+    wait_cycles(8);
+    commit_and_drain();
   endtask
 
   // Pipeline hazards
@@ -2107,6 +2386,10 @@ module vsb_tb;
     full_write_set_case();
     station_sweep_case();
     copy_load_case();
+
+    for (int v = 0; v < 8; v++)
+      store_timeout_case(v[2], v[1], v[0]);
+    store_miss_case();
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
     step("pipeline: new lines on bank 0 with loads on bank 1 and snoops on bank 2");
@@ -2543,6 +2826,13 @@ module vsb_tb;
     drain_stores_case();
     commit_and_drain();
 
+    step("corners: drain of bank 1 without credits beside one new-line store a cycle to bank 1");
+    credit_claim_case();
+    commit_and_drain();
+
+    step("corners: single credit pulses on drains with one line left in a bank");
+    credit_phase_case();
+
     quiesce();
     check_status();
     check_counters();
@@ -2644,6 +2934,140 @@ module vsb_tb;
                            lines, cycles, stores_before_last, DRAIN_SLACK, bound));
     wait_stores_done();
     wait_cycles(12);
+  endtask
+
+  // Drain with its credits used up. A credit pulse in cycle P is registered in P + 1, used in P + 2 and puts
+  // a line on the drain port in P + 3 (specification, Throughput and credits).
+  localparam int CREDIT_TO_LINE = 3;
+  localparam int CLAIM_LINES = 40;
+  localparam int CLAIM_STORES = 24;
+  localparam int CLAIM_PULSES = 12;
+
+  // Pulse one credit at a time, a few cycles apart, and check that each one puts exactly one line out in P + 3
+  task automatic credit_pulses(int count, int phase, string what);
+    int late;
+    int pulse;
+    int drains0;
+    string delays;
+    late = 0;
+    delays = "";
+    for (int k = 0; k < count && model.older_live(); k++) begin
+      wait_cycles((phase + 3 * k) % 7);
+      pulse = cycle_count + 1;
+      dr_pulse_at = pulse;
+      drains0 = drains_seen;
+      while (cycle_count <= pulse + CREDIT_TO_LINE + 2)
+        @(cycle_done);
+      dr_pulse_at = -1;
+      if (drains_seen - drains0 != 1 || last_drain != pulse + CREDIT_TO_LINE) begin
+        late++;
+        delays = {delays, $sformatf(" %0d:%s", pulse,
+                  drains_seen == drains0 ? "none" : $sformatf("P+%0d", last_drain - pulse))};
+      end
+    end
+    $display("corners: %s: %0d credit pulses, %0d without a line in exactly P + %0d", what, count, late, CREDIT_TO_LINE);
+    if (late != 0)
+      model.fail($sformatf("%s: %0d of %0d credit pulses did not put one line on the drain port in P + %0d (pulse cycle:delay)%s",
+                           what, late, count, CREDIT_TO_LINE, delays));
+  endtask
+
+  // A drain that holds no credit must leave its way's ports to the running chunk's new lines
+  task automatic credit_claim_case();
+    bit [7:0] tag;
+    line_t held[$];
+    line_t stream[$];
+    bit [ADDR_BITS-1:0] addr;
+    int drains0;
+    int stores0;
+    int low0;
+    int start;
+
+    // The older chunk: way 0 of sets 0 to 39 of bank 1
+    for (int s = 0; s < CLAIM_LINES; s++) begin
+      addr = line_addr(26'h290_0000, s, 1);
+      push_store(addr, '1);
+      held.push_back(line_of(addr));
+    end
+    commit_held(tag);
+
+    // New lines of sets 40 to 63 of bank 1, each missing both write signatures
+    for (int s = CLAIM_LINES; s < CLAIM_LINES + CLAIM_STORES; s++) begin
+      bit [SIG_FLAT-1:0] flat;
+      line_t all[$];
+      all = {held, stream};
+      flat = model.signature_of(all);
+      for (int k = 0; k < 4096; k++) begin
+        addr = line_addr(26'h291_0000 + 26'(k), s, 1);
+        if (!in_flat(flat, line_of(addr)))
+          break;
+      end
+      stream.push_back(line_of(addr));
+    end
+
+    // L2 keeps every credit, so the drain stops after its first eight lines
+    dr_hold = 1;
+    drains0 = drains_seen;
+    release_result(tag);
+    start = cycle_count;
+    while (drains_seen - drains0 < DRAIN_CREDITS && cycle_count - start < 300)
+      @(cycle_done);
+    wait_cycles(12);
+    if (drains_seen - drains0 != DRAIN_CREDITS)
+      model.fail($sformatf("bench: %0d lines drained on %0d credits", drains_seen - drains0, DRAIN_CREDITS));
+
+    // One store a cycle, all taken in as many cycles
+    start = cycle_count + 2;
+    foreach (stream[i])
+      push_store({stream[i], 6'b0}, '1, start);
+    while (cycle_count < start)
+      @(cycle_done);
+    stores0 = stores_taken;
+    low0 = ready_low_cycles;
+    wait_cycles(CLAIM_STORES);
+    $display("corners: %0d of %0d new-line stores taken in %0d cycles beside a drain without credits",
+             stores_taken - stores0, CLAIM_STORES, CLAIM_STORES);
+    if (stores_taken - stores0 != CLAIM_STORES)
+      model.fail($sformatf("drain without a credit held the store port: %0d of %0d stores to new lines of its bank taken in %0d cycles, st_ready low in %0d",
+                           stores_taken - stores0, CLAIM_STORES, CLAIM_STORES, ready_low_cycles - low0));
+    wait_cycles(8);
+
+    credit_pulses(CLAIM_PULSES, 0, "drain of bank 1 with its credits used up");
+    dr_hold = 0;
+    wait_stores_done();
+    wait_older_gone();
+  endtask
+
+  // Credit pulses on chunks with one line left in each of one to four banks. The chunk holds sets 0 and 1
+  // of every bank and set 2 of the first banks, so that the eight credits take sets 0 and 1 and each bank
+  // keeps at most one line, in way 0.
+  localparam int PHASE_CHUNKS = 8;
+
+  task automatic credit_phase_case();
+    bit [7:0] tag;
+    int left;
+    int drains0;
+    int start;
+    string what;
+    for (int v = 0; v < PHASE_CHUNKS; v++) begin
+      left = 1 + v % BANKS;
+      for (int i = 0; i < DRAIN_CREDITS + left; i++)
+        push_store(line_addr(26'h2a0_0000 + 26'(v), i / BANKS, (v + i) % BANKS), '1);
+      commit_held(tag);
+      dr_hold = 1;
+      drains0 = drains_seen;
+      release_result(tag);
+      start = cycle_count;
+      while (drains_seen - drains0 < DRAIN_CREDITS && cycle_count - start < 300)
+        @(cycle_done);
+      wait_cycles(4 + v);
+      if (left == 1)
+        what = $sformatf("chunk %0d, one line left in one bank", v);
+      else
+        what = $sformatf("chunk %0d, one line left in each of %0d banks", v, left);
+      credit_pulses(left, v, what);
+      dr_hold = 0;
+      wait_older_gone();
+    end
   endtask
 
   // Store throughput with every store a false write-signature hit
