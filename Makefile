@@ -179,10 +179,11 @@ ir_drop: $(BUILD)/place.odb
 check_floorplan: $(BUILD)/place.odb
 	$(LAYOUT_ENV) CHECK_DB=$(BUILD)/place.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The same check must fail on a design with one line macro turned, one with a byte-valid macro back in the band
-# and one with a tag macro against its line macro
+# The same check must fail on a design with one line macro turned, one with a byte-valid macro back in the band,
+# one with a tag macro against its line macro and one with a chain that ends on a reset synchronizer's first stage
 check_floorplan_fault: $(BUILD)/place.odb
-	@status=0; for case in flipped_macro:macro_orientation valid_in_band:macro_mouth tag_touching:macro_mouth; do \
+	@status=0; for case in flipped_macro:macro_orientation valid_in_band:macro_mouth tag_touching:macro_mouth \
+	  chain_on_sync:scan_chains; do \
 	  name=$${case%%:*}; check=$${case##*:}; \
 	  CHECK_SOURCE_DB=$(BUILD)/place.odb CHECK_DB=$(BUILD)/place_$$name.odb $(PNR_RUN) tests/cases/floorplan_$$name.tcl \
 	    > $(BUILD)/check_floorplan_$$name.log 2>&1 || { tail -5 $(BUILD)/check_floorplan_$$name.log; exit 1; }; \
@@ -276,16 +277,25 @@ ci-flow:
 	cat $(BUILD)/stage_times.txt; \
 	exit $$status
 
-# Every result from the checkout to GDS and the hand-off views, the whole sign-off run, and the
-# project's own scripts for the targets that sign-off does not measure. Both parts always run.
+# Every result from the checkout to GDS and the hand-off views, the whole sign-off run, the
+# project's own scripts for the targets that sign-off does not measure, the scan shift through
+# every chain of the final database and the four-state run. Every part always runs, and each
+# part's verdict goes to build/signoff/parts.txt.
 # Four cores keep the whole run within the machine's memory at this size.
 SIGNOFF_CORES ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PARTS = build/signoff/parts.txt
 signoff: handoff
-	@status=0; \
-	signoff run signoff/vsb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vsb || status=1; \
-	$(MAKE) targets TARGETS_BENCH_LOG=build/signoff/vsb/bench/run.test=workload.log || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_PARTS)); : > $(SIGNOFF_PARTS); status=0; \
+	part() { name=$$1; shift; start=$$(date +%s); \
+	  if "$$@"; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	  echo "$$name: $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_PARTS); }; \
+	part signoff signoff run signoff/vsb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vsb; \
+	part targets $(MAKE) targets TARGETS_BENCH_LOG=build/signoff/vsb/bench/run.test=workload.log; \
+	part scan_shift $(MAKE) scan_shift SCAN_SHIFT_DB=$(BUILD)/final.odb SCAN_SHIFT_CHAINS=$(BUILD)/scan_chains_cts.txt; \
+	part four_state $(MAKE) four_state; \
+	cat $(SIGNOFF_PARTS); \
 	exit $$status
 
 clean:

@@ -225,7 +225,8 @@ View               Content
 ``vsb.spef``       parasitics of the routed wires, one extraction with the kit's
                    rules, which every corner uses
 ``vsb_func.sdc``,  the constraints of each mode as the timing session resolved them
-``vsb_shift.sdc``  at the slow corner
+``vsb_shift.sdc``  at the slow corner on the extracted wires, with ``scan_en`` held
+                   at 0 in ``vsb_func.sdc`` and at 1 in ``vsb_shift.sdc``
 =================  ==================================================================
 
 The timing models hold the ports' setup, hold and clock-to-output arcs to

@@ -9,14 +9,16 @@ set report_file $::env(CLOCK_REPORT)
 read_views [list $corner]
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_constraints
 
-# Time the routed wires where the stage has them, else estimate them from the placement
+# Time the routed wires where the stage has them, else estimate them from the placement, and read
+# the constraints after the parasitics, since the port budgets count from the mean clock arrival
 set spef $build_dir/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
   set wires "extracted ($stage.spef)"
+  read_constraints
 } else {
+  read_constraints
   estimate_parasitics -placement
   set wires "estimated from the placement"
 }

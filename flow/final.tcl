@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_views [list $slow_corner $fast_corner]
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # Write the layout before extraction
@@ -21,6 +20,10 @@ write_spef $build_dir/final.spef
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $build_dir/final.spef
 }
+
+# Read the constraints after the parasitics, since the port budgets count from the mean clock
+# arrival on the extracted wires
+read_constraints
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -9,9 +9,15 @@ file mkdir $handoff_dir
 
 read_views [list $corner]
 read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_constraints
+
+# Read the parasitics ahead of the constraints, because the port budgets count from the mean clock
+# arrival on the extracted wires
 read_spef $build_dir/final.spef
+
+# Read the mode's constraints as they stand, so that its case analysis on scan_en is kept
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Write the timing view from constraints without port drivers, because a driver's delay would be
 # counted into every arc of the model and hide hold at the level above

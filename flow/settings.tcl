@@ -52,7 +52,8 @@ set macro_top_strap_pitch 4.0
 # Scan
 set scan_chains_core 31
 set scan_chain_ring 31
-set sync_first_stages {*sync_stage1* *reset_sync*stage1*}
+# Match the reset synchronizers by instance, since the flat names do not carry their module's name
+set sync_first_stages {*sync_stage1* u_core_reset.stage1* u_ring_reset.stage1*}
 
 # Placement
 # Start signals on M2, since M1 holds the cells' pins and rails

@@ -117,14 +117,9 @@ proc measure {} {
   read_verilog $netlist
   link_design vsb
 
-  # Propagate the routed clock tree, which the budgets in the constraints also ask for
+  # Read the parasitics ahead of the constraints, because the output budgets count from the mean
+  # clock arrival, which must be taken on the extracted wires
   if {$routed} {
-    set ::clock_tree_built 1
-  }
-  puts "bank_slack: reading $sdc"
-  read_sdc $sdc
-  if {$routed} {
-    set_propagated_clock [all_clocks]
     puts "bank_slack: reading $spef"
     read_spef $spef
     sta::redirect_string_begin
@@ -139,6 +134,16 @@ proc measure {} {
     if {$unannotated > 0.01 * [llength [get_nets -hierarchical *]]} {
       error "more than 1% of the drivers have no parasitics in $spef"
     }
+  }
+
+  # Propagate the routed clock tree, which the budgets in the constraints also ask for
+  if {$routed} {
+    set ::clock_tree_built 1
+  }
+  puts "bank_slack: reading $sdc"
+  read_sdc $sdc
+  if {$routed} {
+    set_propagated_clock [all_clocks]
   }
 
   # Gather the endpoints of the load path

@@ -1,4 +1,4 @@
-# Placed netlist with two scan links of one chain swapped
+# Netlist with two scan links of one chain swapped
 
 foreach name {NETLIST_DB NETLIST_OUT} {
   if {![info exists ::env($name)]} {

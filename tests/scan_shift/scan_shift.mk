@@ -1,4 +1,4 @@
-# Scan shift through every chain of the placed design
+# Scan shift through every chain of the final design
 
 ifndef SIM_RUN
 include tools/tools.mk
@@ -6,8 +6,10 @@ endif
 include tools/scan_shift_sim.mk
 
 SCAN_SHIFT_DIR ?= build/checks/scan_shift
-SCAN_SHIFT_DB ?= build/flow/place.odb
-SCAN_SHIFT_CHAINS ?= $(dir $(SCAN_SHIFT_DB))scan_chains.txt
+# Shift the final database with the chain table of its reordering after the clock tree, because the
+# route and the closing ECO put hold buffers on the chains, which equivalence with scan_en low cannot see
+SCAN_SHIFT_DB ?= build/flow/final.odb
+SCAN_SHIFT_CHAINS ?= $(dir $(SCAN_SHIFT_DB))scan_chains_cts.txt
 SCAN_SHIFT_INPUT = $(SCAN_SHIFT_DIR)/input
 SCAN_SHIFT_MODELS = $(SCAN_SHIFT_DIR)/liberty_models.v
 
@@ -33,12 +35,12 @@ define scan_shift_run
 	  else echo "$(notdir $(basename $(3))): failed in $$(( $$(date +%s) - start )) s"; exit 1; fi
 endef
 
-# Copy the placed design and its chain table together, because the flow may rewrite them at any time
-$(SCAN_SHIFT_INPUT)/place.v: $(SCAN_SHIFT_DB) $(SCAN_SHIFT_CHAINS) tests/write_netlist.tcl
+# Copy the database and its chain table together, because the flow may rewrite them at any time
+$(SCAN_SHIFT_INPUT)/design.v: $(SCAN_SHIFT_DB) $(SCAN_SHIFT_CHAINS) tests/write_netlist.tcl
 	@mkdir -p $(SCAN_SHIFT_INPUT)
-	@cp $(SCAN_SHIFT_DB) $(SCAN_SHIFT_INPUT)/place.odb
+	@cp $(SCAN_SHIFT_DB) $(SCAN_SHIFT_INPUT)/design.odb
 	@cp $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_INPUT)/scan_chains.txt
-	@NETLIST_DB=$(SCAN_SHIFT_INPUT)/place.odb NETLIST_OUT=$@ $(PNR_RUN) tests/write_netlist.tcl > $(SCAN_SHIFT_INPUT)/write_netlist.log 2>&1 \
+	@NETLIST_DB=$(SCAN_SHIFT_INPUT)/design.odb NETLIST_OUT=$@ $(PNR_RUN) tests/write_netlist.tcl > $(SCAN_SHIFT_INPUT)/write_netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_SHIFT_INPUT)/write_netlist.log; exit 1; }
 
 # Build the LVT and SLVT models from Liberty, because the kit has Verilog of RVT cells only.
@@ -49,16 +51,16 @@ $(SCAN_SHIFT_MODELS): $(SCAN_SHIFT_LIBERTY)
 	  > $(SCAN_SHIFT_DIR)/liberty_models.log 2>&1 || { tail -20 $(SCAN_SHIFT_DIR)/liberty_models.log; exit 1; }
 
 # Write models of the LVT and SLVT clock gates that the netlist uses
-$(SCAN_SHIFT_INPUT)/gate_models.v: $(SCAN_SHIFT_INPUT)/place.v tests/scan_shift/flavour_models.py
+$(SCAN_SHIFT_INPUT)/gate_models.v: $(SCAN_SHIFT_INPUT)/design.v tests/scan_shift/flavour_models.py
 	@python3 tests/scan_shift/flavour_models.py $< $@
 
-scan_shift: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
+scan_shift: $(SCAN_SHIFT_INPUT)/design.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
 	$(call scan_shift_run,$< $(SCAN_SHIFT_INPUT)/gate_models.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/scan_shift.log)
 
 # The same check must fail on a chain with two links swapped
-scan_shift_fault: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
+scan_shift_fault: $(SCAN_SHIFT_INPUT)/design.v $(SCAN_SHIFT_INPUT)/gate_models.v $(SCAN_SHIFT_MODELS)
 	@mkdir -p $(SCAN_SHIFT_DIR)/swapped
-	@NETLIST_DB=$(SCAN_SHIFT_INPUT)/place.odb NETLIST_OUT=$(SCAN_SHIFT_DIR)/swapped/place.v $(PNR_RUN) tests/cases/scan_swapped_links.tcl \
+	@NETLIST_DB=$(SCAN_SHIFT_INPUT)/design.odb NETLIST_OUT=$(SCAN_SHIFT_DIR)/swapped/design.v $(PNR_RUN) tests/cases/scan_swapped_links.tcl \
 	  > $(SCAN_SHIFT_DIR)/swapped/write_netlist.log 2>&1 || { tail -20 $(SCAN_SHIFT_DIR)/swapped/write_netlist.log; exit 1; }
 	@grep "^scan_swapped_links:" $(SCAN_SHIFT_DIR)/swapped/write_netlist.log
 	@if $(MAKE) -s --no-print-directory -f tests/scan_shift/scan_shift.mk scan_shift_swapped; then \
@@ -67,4 +69,4 @@ scan_shift_fault: $(SCAN_SHIFT_INPUT)/place.v $(SCAN_SHIFT_INPUT)/gate_models.v 
 
 .PHONY: scan_shift_swapped
 scan_shift_swapped:
-	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/swapped/place.v $(SCAN_SHIFT_INPUT)/gate_models.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/swapped/scan_shift.log)
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)/swapped/design.v $(SCAN_SHIFT_INPUT)/gate_models.v,$(SCAN_SHIFT_INPUT)/scan_chains.txt,$(SCAN_SHIFT_DIR)/swapped/scan_shift.log)
