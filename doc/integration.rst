@@ -61,6 +61,9 @@ In normal operation the partners must do the following:
   come back within 5 cycles of the cycle in which its flit was taken.
 * The directories send exactly one result for every commit request, also
   after a recall.
+* The directories treat a commit whose success they sent before its recall
+  arrived as having written nothing. The block drops that success as a stale
+  result and drains none of the chunk's lines.
 * The ring master keeps at most one request outstanding on the whole ring.
   A ring access to a core domain in reset completes with the error flag and
   should be repeated.

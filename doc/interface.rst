@@ -18,36 +18,40 @@ never depend on the request presented in the same cycle.
 Clocks and resets
 -----------------
 
-================  =====  ==========================================================
-Port              Dir    Description
-================  =====  ==========================================================
-``clk``           in     Core clock, 0.90 ns. Every port but the ring is on it.
-``rst_n``         in     Core-domain reset, active low, asynchronous pin.
-``ring_clk``      in     Ring clock, 4.00 ns, asynchronous to ``clk``.
-``ring_rst_n``    in     Ring-domain reset, active low, asynchronous pin.
-``scan_en``       in     Scan shift enable. Low in functional mode.
-``scan_in[31:0]`` in     Scan chain inputs. Chain 31 holds the ring domain.
-``scan_out[31:0]`` out   Scan chain outputs.
-================  =====  ==========================================================
+==================  =====  ========================================================
+Port                Dir    Description
+==================  =====  ========================================================
+``clk``             in     Core clock, 0.90 ns. Every port but the ring is on it.
+``rst_n``           in     Core-domain reset, active low, asynchronous pin.
+``ring_clk``        in     Ring clock, 4.00 ns, asynchronous to ``clk``.
+``ring_rst_n``      in     Ring-domain reset, active low, asynchronous pin.
+``scan_en``         in     Scan shift enable. Low in functional mode.
+``scan_in[31:0]``   in     Scan chain inputs. Chain 31 holds the ring domain.
+``scan_out[31:0]``  out    Scan chain outputs.
+==================  =====  ========================================================
 
-Each reset pin passes through a two-flop synchronizer in its own domain, so a
-reset takes effect two cycles of its clock after the pin falls and ends two
-cycles after it rises. Hold a reset low for at least four cycles of its clock.
+Each reset pin passes through a two-flop synchronizer in its own domain. A
+reset takes effect two cycles of its clock after the pin falls, so its
+registered outputs are low from the third cycle after the pin falls. It ends
+two cycles after the pin rises. Hold a reset low for at least four cycles of
+its clock.
 
 While the core domain is in reset, ``st_ready``, ``st_commit_ready``,
 ``sn_ready``, ``cm_valid``, ``dr_valid`` and ``abort_valid`` are low, loads
 return no hit and insert nothing, and ring accesses to registers complete with
 the error flag. Both slots are freed and every signature and valid bit is
-cleared. The seeds (shadow and active), the core number and the chunk count
-have no reset and keep their values. The commit and drain links are reset with
-the core domain, so their partners must reset with it. The block leaves reset
-with full credits (8 on each link) and no partial packet.
+cleared. A core-domain reset clears the counters. The seeds (shadow and
+active) and the core number have no reset and keep their values. The chunk
+count has no reset either. It advances by one in the cycle of the reset
+report, as for every new running chunk. The commit and drain links are reset
+with the core domain, so their partners must reset with it. The block leaves
+reset with full credits (8 on each link) and no partial packet.
 
-In the first cycle after the core domain leaves reset, the block reports an
-abort with cause ``reset`` (see `Abort port`_) that carries its epoch, which
-is 0 after reset. ``st_ready`` and ``sn_ready`` rise in the cycle after that
-report at the earliest. A load presented in the cycle of the report or later
-is served normally.
+After a core-domain reset the block reports an abort with cause ``reset``
+(see `Abort port (west)`_) that carries its epoch, which is 0 after reset.
+``abort_valid`` with cause ``reset`` is high 3 cycles after ``rst_n`` rises,
+and ``st_ready`` and ``sn_ready`` rise in the cycle after it. A load presented
+in the cycle of the report or later is served normally.
 
 While the ring domain is in reset, ``ring_out_valid`` is low and ``ring_in``
 is ignored. The core domain keeps running with its seeds. A ring access that
@@ -88,11 +92,26 @@ copies the older line into a free way of the running chunk, merged with the
 new bytes and with the byte-valid bits ORed. The older chunk keeps its own
 line and drains only its own bytes.
 
-A store to a set in which both ways hold lines of the running chunk, and
-neither is the store's line, aborts the running chunk with cause
-``overflow``. A store to a set with no free way, in which a way belongs to
-the older chunk, waits (``st_ready`` falls) until that chunk drains the line
-or is aborted. Loads and snoops go on meanwhile.
+A store to a set in which both ways hold lines of its own chunk, and neither
+is the store's line, aborts its chunk with cause ``overflow``. A store to a
+set with no free way, in which a way belongs to the older chunk, waits
+(``st_ready`` falls) until that chunk drains the line or is aborted. Loads and
+snoops go on meanwhile.
+
+A store that hits its write signature reads its bank's tags, and with a
+partial mask also the line that it merges with, and for a copy that line's
+byte-valid word. Loads take these ports first, so a load stream can hold them
+in every cycle. A store that has been refused these reads 16 times is dropped
+without writing its bytes, and its chunk is aborted with cause ``timeout``.
+Cycles in which it waits for the store ahead of it or for a way of the older
+chunk are not counted, and neither are cycles in which it has its reads and
+waits only for room in the bank's write buffer. A store of the waiting older
+chunk that overflows or times out aborts that chunk and the running chunk.
+When loads hold the tag port from the cycle *t* in which the store is taken,
+``abort_valid`` with cause ``timeout`` is high in *t* + 20 and ``st_ready``
+rises in *t* + 20. A store that has its tag read and is refused only its line
+read gives *t* + 21. Both figures hold when no snoop-port decision delays the
+abort (see `Abort port (west)`_).
 
 Load port (west)
 ----------------
@@ -147,27 +166,37 @@ Code      Cause            Raised by
 1         ``snoop``        A line snoop hit a chunk's signatures.
 2         ``signature``    An incoming signature met a chunk's signature.
 3         ``failure``      A commit failure for the pending chunk.
-4         ``overflow``     A store found no way left in the running chunk.
+4         ``overflow``     A store found no way left in its chunk.
 5         ``timeout``      A line snoop that hit a write signature waited 16
                            cycles for a tag port and aborted without the tag
-                           confirm.
-6         ``reset``        The first cycle after a core-domain reset.
+                           confirm. Reported only when the snoop hit no
+                           chunk's read signature. Otherwise the cause is
+                           ``snoop``. Also a store that hit its write
+                           signature and was refused its reads 16 times (see
+                           `Store port (west)`_).
+6         ``reset``        A core-domain reset (see `Clocks and resets`_).
 ========  ===============  ==================================================
 
 The aborted slots' signature bits and the valid bits of their lines are
 cleared at the end of the cycle in which the abort is decided, and
-``abort_valid`` is high in the next cycle. Every request of those chunks
-still in the pipelines is dropped. The block increments its epoch (modulo 16)
-with each abort it reports, and ``abort_epoch`` carries the new value. The
-core adopts ``abort_epoch`` of the latest abort when it restarts, so loads and
-stores that it sent before it saw the abort are dropped, and two aborts before
-one restart leave both sides on the same epoch. For cause ``reset`` the epoch
-is 0 and ``abort_tag`` is the tag of the new running chunk.
+``abort_valid`` is high in the next cycle. For an abort from the snoop port
+that is 5 cycles after the transfer that causes it (for an incoming signature,
+its last flit), later by the cycles in which that transfer or a line snoop
+ahead of it waits for a tag port. Every request of those chunks still in the
+pipelines is dropped. The block increments its epoch (modulo 16) with each
+abort it reports, and ``abort_epoch`` carries the new value. The core adopts
+``abort_epoch`` of the latest abort when it restarts, so loads and stores that
+it sent before it saw the abort are dropped, and two aborts before one restart
+leave both sides on the same epoch. For cause ``reset`` the epoch is 0 and
+``abort_tag`` is the tag of the new running chunk.
 
 Two aborts can be decided in consecutive cycles, so ``abort_valid`` can be
-high in consecutive cycles. Aborts decided in the same cycle are reported
-once, with the cause of the snoop port where one of them comes from it, and
-advance the epoch once.
+high in consecutive cycles. Conflicts decided in the same cycle are reported
+as one abort and advance the epoch once. A store's overflow or timeout is
+decided in a cycle in which the snoop port decides no abort and tests no
+incoming signature, so each such snoop-port decision delays it by one cycle.
+It is dropped when a snoop-port abort clears its chunk first. An overflow and
+a timeout decided together are reported with cause ``overflow``.
 
 Snoop port (east)
 -----------------
@@ -191,23 +220,27 @@ chunk) aborts a chunk when it meets the chunk's read signature in all four
 hash banks, or its write signature in all four hash banks. Which chunks are
 aborted follows from the slot states:
 
-==================================  ==========================================
-Conflict on                         Aborts
-==================================  ==========================================
-the running chunk only              the running chunk
-a waiting, sending or pending chunk that chunk and the running chunk
-a draining chunk                    nothing, since it has committed
-==================================  ==========================================
+===================================  ==========================================
+Conflict on                          Aborts
+===================================  ==========================================
+the running chunk only               the running chunk
+a waiting, sending or pending chunk  that chunk and the running chunk
+a draining chunk                     nothing, since it has committed
+===================================  ==========================================
 
-An incoming signature arrives as ``SIG_FLITS`` = 2 consecutive signature
-flits with one ``sn_tag``, and no other snoop transfer comes between them.
-Flit *k* carries bits ``[256k+255:256k]`` of the flat signature, in which
-hash bank *b* holds bits ``[b*SIG_BITS +: SIG_BITS]``. The block collects the
-whole signature and tests all four hash banks against both slots in one
-cycle, after the last flit. Every load presented up to and including the
-cycle of the last flit's transfer is tested, including loads still in the
-pipeline. A load presented in the four cycles after it may or may not be
-tested, and later loads are never tested against it.
+An incoming signature arrives as ``SIG_FLITS`` = 2 signature flits with one
+``sn_tag``, and no other snoop transfer comes between them. The router may
+leave cycles without a transfer between the flits. Flit *k* carries bits
+``[256k+255:256k]`` of the flat signature, in which hash bank *b* holds bits
+``[b*SIG_BITS +: SIG_BITS]``. The block collects the whole signature and tests
+all four hash banks against both slots in one cycle, after the last flit.
+Every load presented up to and including the cycle of the last flit's transfer
+is tested, including loads still in the pipeline. Loads presented before that
+cycle are in the read signature that is intersected. The load presented with
+the last flit is tested as a line, as a line snoop would test it. A load
+presented in the four cycles after it may or may not be tested. When a line
+snoop ahead of the last flit waits for a tag port, the test is later by that
+wait and also covers the loads presented meanwhile, which can only add aborts.
 
 A line snoop is tested against every load presented in an earlier cycle. A
 load presented in the same cycle may or may not be seen. Stores are seen by
@@ -222,7 +255,7 @@ tested. A commit success or failure for the tag of the sending or pending chunk
 decides that chunk: success starts its drain, failure aborts it
 and the running chunk. A result for any other tag is dropped and counts as a
 stale result. A result for the tag of a waiting chunk belongs to an
-earlier request with that tag (see `Commit port`_), so it is dropped as stale
+earlier request with that tag (see `Commit port (east)`_), so it is dropped as stale
 and does not decide the waiting chunk. Snoop transfers are handled in the order they are taken, so a
 commit result taken before the last flit of an incoming signature decides the
 chunk before the test, and a draining chunk is never aborted.
@@ -240,8 +273,10 @@ Port                   Dir    Description
 
 Every flit takes one credit. The block starts with 8 credits and sends only
 while it holds one. Packets are never interleaved, and a packet once started
-is completed even if its chunk is aborted meanwhile. Acknowledgements and
-recalls go out between packets, ahead of a waiting commit request.
+is completed even if its chunk is aborted meanwhile. A commit request
+completed after its chunk is aborted carries the chunk's signatures as they
+were in the abort cycle. Acknowledgements and recalls go out between packets,
+ahead of a waiting commit request.
 
 Header flit fields (bits [255:252] give the type):
 
@@ -253,8 +288,9 @@ commit request  1       ``[7:0]`` chunk tag, ``[71:8]`` directory group vector,
                         read-signature flits (5 flits), in the flit order of
                         the snoop port.
 acknowledge     4       ``[7:0]`` tag of the incoming signature,
-                        ``[8]`` recall valid, ``[23:16]`` recalled tag.
-recall          5       ``[7:0]`` recalled tag.
+                        ``[8]`` recall valid, ``[23:16]`` recalled tag
+                        (1 flit).
+recall          5       ``[7:0]`` recalled tag (1 flit).
 ==============  ======  ======================================================
 
 All other header bits are zero. The chunk tag is ``{core number, chunk
@@ -267,9 +303,12 @@ failure or by a core-domain reset. The recall rides in the acknowledgement when 
 cause is an incoming signature, and is sent as a recall packet otherwise.
 Every commit request receives exactly one result on the snoop port, also
 after a recall. The directories answer a recalled request with failure,
-unless their success was already sent. The block tracks each of the four tag
-values until its result returns, and holds a new chunk's commit request while
-an earlier request with the same tag is outstanding.
+unless their success was already sent. Such a success is dropped as a stale
+result. The chunk stays aborted and none of its lines is drained, so the
+directories must treat that commit as having written nothing. The block
+tracks each of the four tag values until its result returns, and holds a new
+chunk's commit request while an earlier request with the same tag is
+outstanding.
 
 Drain port (east)
 -----------------
@@ -285,10 +324,12 @@ Port                   Dir    Description
 =====================  =====  ====================================================
 
 After a commit success the slot drains each of its lines once, in any order,
-at up to one line per cycle while it holds credits (8 after reset). The slot
-is freed in the cycle after its last line has gone. A load stream that stays
-on one bank holds back that bank's drain and tag writes, so the drain rate
-falls while it lasts.
+at up to one line per cycle while it holds credits (8 after reset).
+``st_commit_ready`` rises in the cycle after the older chunk's last line is on
+the drain port, 6 cycles after the success of a chunk without lines is taken,
+and with ``abort_valid`` when the older chunk is aborted. A load stream that
+stays on one bank holds back that bank's drain and tag writes, so the drain
+rate falls while it lasts.
 
 Register ring (north)
 ---------------------
@@ -320,15 +361,18 @@ keeps at most one request outstanding on the whole ring.
 Address           Access  Register
 ================  ======  ==================================================
 0x00 to 0x3B      R/W     Shadow seeds. Word ``w`` bit ``i`` is flat seed bit
-                          ``16w+i``. No reset.
-0x50              R/W     Core number in [5:0]. No reset.
+                          ``16w+i``. Bits of the last word beyond the last
+                          seed bit read zero. No reset.
+0x50              R/W     Core number in [5:0]. No reset. Write it only at
+                          power-up before the first chunk, or with the core
+                          quiesced and no commit request outstanding.
 0x51              R/W     Command. Writing 1 to bit 0 requests a seed copy.
                           Bit 0 reads 1 while the copy is pending.
 0x52              R       Status: [2:0] slot 0 state, [5:3] slot 1 state,
                           [7:6] chunk count, [11:8] epoch.
 0x53              R       ``SIG_BITS``.
 0x60              R/C     Commits that succeeded.
-0x61              R/C     Aborts by line snoop or time-out.
+0x61              R/C     Aborts with cause ``snoop`` or ``timeout``.
 0x62              R/C     Aborts by incoming signature.
 0x63              R/C     Aborts by commit failure.
 0x64              R/C     Aborts by overflow.
@@ -338,10 +382,11 @@ Address           Access  Register
 0x80 to 0xBB      R       Active seeds, laid out as the shadow seeds.
 ================  ======  ==================================================
 
-Counters are 16 bits wide, wrap, and clear on any write. Other addresses read
-zero and answer with the error flag, and writes to them are ignored with the
-error flag. Slot states read 0 free, 1 running, 2 waiting, 3 sending,
-4 pending, 5 draining.
+Counters are 16 bits wide, wrap, and clear on any write. An abort counter
+counts the aborts reported with its cause. Other addresses read zero and
+answer with the error flag. Writes to read-only registers and to other
+addresses are ignored and answer with the error flag. Slot states read 0 free,
+1 running, 2 waiting, 3 sending, 4 pending, 5 draining.
 
 Writes to the shadow seeds complete at once. A seed copy moves the whole
 shadow set into the active set in the first cycle in which the slots are
@@ -370,23 +415,29 @@ Requests that meet                     Outcome
 =====================================  ============================================
 Store, load and snoop on one bank in   The load takes the bank's macro ports, then
 one cycle                              the store, then the snoop. The loser waits a
-                                       cycle inside the block. The load's answer is
+                                       cycle inside the block and asks again. After
+                                       16 refusals a store that hit its write
+                                       signature, or a line snoop, aborts with
+                                       cause ``timeout``. The load's answer is
                                        never late.
 Store and load to one line in one      The load does not see the store. A load one
 cycle                                  cycle later sees it.
 Two stores to one line                 Applied in order. The later bytes win.
-Snoop and load to one line             See `Snoop port`_.
+Snoop and load to one line             See `Snoop port (east)`_.
 Load or store in the cycles around an  Requests presented with the old epoch after
 abort                                  the abort are dropped. Requests already in
                                        the pipeline when the abort is decided are
-                                       dropped.
+                                       dropped. A request with the block's epoch
+                                       presented in the cycle in which an abort is
+                                       decided is dropped with the aborted chunk
+                                       and does not count as a stale request.
 Commit result and incoming signature   Decided in the order they are taken on the
 for one chunk                          snoop port.
 Drain and store to one line            Order free. If the store comes first it
                                        copies the line, otherwise it allocates a
                                        new one. Either way the chunk holds the
                                        right bytes.
-Drain and load to one line             Order free, see `Load port`_.
+Drain and load to one line             Order free, see `Load port (west)`_.
 Seed copy and running chunks           The copy waits until both slots are free.
 Seed write and ring read               Both complete. Shadow writes never wait.
 Core reset alone                       See `Clocks and resets`_.

@@ -88,7 +88,9 @@ cell count comes nearest to 86,000. The first synthesis of the full RTL gave
 First synthesis of the full RTL), so ``SIG_BITS`` is 128. The value at 512 is
 also beyond the about 110,000 cells that one sign-off run fits on this
 machine. Throughput does not depend on it. The commit request shrinks with
-it, and so does the abort's flash clear (2,560 flip-flops at 128).
+it, and so do the abort's flash clear (2,560 flip-flops at 128) and the
+commit unit's copy of the sending chunk's two signatures (2 x 4 x
+``SIG_BITS``, 1,024 flip-flops at 128).
 
 The planned size stays about 86,000 cells, an estimate made before the RTL.
 Synthesis at ``SIG_BITS`` 128 gives 104,751 cells. The specification's limits
@@ -159,7 +161,11 @@ request is one header flit and then the write and the read signature, each 4 x
 128). It is the commit.request of the slides "ScalableBulk: Scalable Cache
 Coherence for Atomic Blocks in a Lazy Environment" (section "Messages"), and
 its flits are defined in the interface specification. A packet once started is
-completed, even if its chunk is aborted meanwhile.
+completed, even if its chunk is aborted meanwhile. The commit unit copies the
+sending chunk's two signatures in every cycle while the packet is live, and
+sends the later flits of an aborted chunk from that copy, which holds the bits
+of the abort cycle, because the flash clear empties the slot and a new chunk
+can start in it before the packet ends.
 
 The result arrives on the snoop port with the chunk tag. A success moves the
 chunk to draining. A failure aborts it together with the running chunk.
@@ -180,8 +186,10 @@ on a waiting chunk                       that chunk and the running     none, it
 on a sending or pending chunk            that chunk and the running     yes
 on a draining chunk                      nothing, it has committed      none
 commit failure for its pending chunk     that chunk and the running     none, its result has returned
-store finds no way left (overflow)       the running chunk              none
+store finds no way left (overflow)       the store's chunk and the      none, its request has not started
+                                         running
 line snoop waited 16 cycles (timeout)    as for the line snoop          as for the line snoop
+store refused 16 times (timeout)         as for an overflow             as for an overflow
 =======================================  =============================  =================================
 
 A recall names the tag of a chunk whose commit request had started. It rides
@@ -189,16 +197,17 @@ in the acknowledgement when the abort was caused by an incoming signature, and
 otherwise goes as its own recall packet (type 5). This is the commit.recall of
 the ScalableBulk slides (section "Messages"), which also ride on the
 acknowledgement there. Acknowledgements and recalls go out between packets and
-ahead of a waiting commit request. Each waits in a one-entry register. One of
-each is enough, because at most one chunk has a started request and a new
-request waits until both registers are empty. A signature whose test finds the
-acknowledgement register still full waits in E3, and ``sn_ready`` falls.
+ahead of a waiting commit request. They wait in one queue of four entries,
+and ``sn_ready`` falls while it holds two entries or more.
 
 The slot of an aborted running chunk starts running a new chunk with a new
 tag, and the slot of an aborted older chunk is freed. The abort cause, tag and
-epoch are reported as the interface specification gives them. A store-unit
-overflow and a snoop-port abort decided in the same cycle are reported as one
-abort, with the snoop port's cause, and the epoch advances once.
+epoch are reported as the interface specification gives them. The store
+unit's overflow and timeout requests are held until a cycle in which the snoop
+unit decides no abort and tests no incoming signature, and a request whose
+chunk a snoop-port abort clears first is dropped. Requests held together are
+decided as one abort, with cause ``overflow`` if one of them is an overflow,
+and the epoch advances once.
 
 Outstanding tags
 ~~~~~~~~~~~~~~~~
@@ -220,7 +229,7 @@ Epochs
 ~~~~~~
 
 Stores and loads carry the core's chunk epoch, 4 bits wide. The block keeps
-its own epoch, compares each request's epoch with it for equality in E2, and
+its own epoch, compares each request's epoch with it for equality in E1, and
 drops a request whose epoch differs. The block advances its epoch (modulo 16)
 with every abort it reports and outputs the new value on ``abort_epoch``. The
 core adopts the latest ``abort_epoch`` when it restarts. After a core-domain
@@ -276,21 +285,22 @@ at the end of that cycle. Every output is driven by a register.
 =======  ===============================  ===============================  ============================
 Station  Load                             Store                            Snoop
 =======  ===============================  ===============================  ============================
-E1       port registers, west             port registers, west             port registers, east
-E2       hash index, epoch check, tag     hash index, epoch check          hash index, or the flit
-         and byte-valid macros of both                                     into the collection
-         valid ways read                                                   registers
-E3       write-signature hit, read        write-signature result and       read and write hits of
-         insert, tag compare, hit way's   insert, a hit reads the tags     both slots, tags read on
-         line macros read                 of the valid ways, the tag is    a write hit, whole-
-                                          written into the first free      signature test
-                                          way, a miss in both slots
-                                          allocates that way
-E4       bank data on the way's return    tag compare, allocation or       tag confirm, abort decided
-         bus into the west registers      copy, line read for a partial    and slots cleared, result
-                                          mask                             applied
-E5       ``ld_data``, ``ld_hit``          merge into the bank's write      ``abort_valid`` is high
-         registers at the west edge       buffer
+E1       port registers, west, epoch      port registers, west, epoch      port registers, east
+         check                            check, hash index
+E2       hash index, tag and byte-valid   write-signature check            hash index, or the flit
+         macros of both valid ways read                                    into the collection
+                                                                           registers
+E3       write-signature hit, read        write-signature insert, a hit    read and write hits of
+         insert, tag compare, hit way's   reads the tags of the valid      both slots, tags read on
+         line macros read                 ways, the tag is written into    a write hit, whole-
+                                          the first free way, a miss in    signature test
+                                          both slots allocates that way
+E4       bank data on the way's return    tag compare, allocation or       tag confirm
+         bus into the west registers      copy, line read for a partial
+                                          mask
+E5       ``ld_data``, ``ld_hit``          merge into the bank's write      abort decided and slots
+         registers at the west edge       buffer                           cleared, result applied,
+                                                                           abort port registers
 =======  ===============================  ===============================  ============================
 
 The load's answer is on the pins in the cycle after E5, five cycles after its
@@ -302,7 +312,7 @@ one-entry register at E1.
 
 A load's line macros are enabled in E3 only when the load hits a write
 signature and a tag, both in the same cycle. A snoop-port transfer takes
-effect in its E4, so transfers act in the order they are taken.
+effect in its E5, so transfers act in the order they are taken.
 
 Macro ports and priority
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,15 +346,26 @@ station is in the same set, or when the way that it allocates in the end is
 another one.
 
 The drain leaves a bank's ports to a store that reads tags there, and takes
-them first in the cycle after one in which it issued no line because of such
-a store. It goes ahead of snoops and of the compare station, and skips one
-cycle after it has held back one of them, so that neither starves. A store or
-a snoop that loses a port waits one cycle and asks again. A snoop that has
-waited 16 cycles for a tag port aborts the chunks whose write signature it
-hit, without the tag confirm, with cause ``timeout``. This is always safe.
+them first in the cycle after one in which it issued no line because of such a
+store. It goes ahead of snoops and of the compare station, and skips one cycle
+after it has held back one of them, so that neither starves. A store or a
+snoop that loses a port waits one cycle and asks again. Because a load stream
+can hold a bank's ports in every cycle, both give up after 16 lost cycles
+(``TAG_WAIT_LIMIT``). A snoop that has waited 16 cycles for a tag port aborts
+the chunks whose write signature it hit, without the tag confirm, with cause
+``timeout``. This is always safe. A store that hit its write signature counts
+the cycles in which it was refused its tag read in E3, or in E4 its line read
+for a partial mask, with the byte-valid read for a copy. On the 16th refusal
+it leaves its station without applying its bytes, and its chunk is aborted
+with cause ``timeout``. Cycles in which it waits for the compare station or
+for a way that the older chunk holds are not counted, and neither are cycles
+in which it has its reads and waits only for write-buffer room.
+
 Buffered writes take only cycles in which no lookup wants the port. A load
 stream that stays on one bank therefore holds back that bank's drain and
-buffered writes while it lasts.
+buffered writes while it lasts. It also holds back, without bound, a store
+that waits in E4 for write-buffer room or for a way that the older chunk
+holds. Neither wait is bounded by the timeout.
 
 Write buffer and lookup compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +373,7 @@ Write buffer and lookup compare
 Each bank has a write buffer of two entries. An entry holds the set, the way,
 the slot, the tag write of a store that could not write its tag in E3, the
 merged 512-bit line and the byte-valid write with its mask. A store whose bank
-buffer is full waits in E5. Entries retire to the macros in cycles in which
+buffer is full waits in E4. Entries retire to the macros in cycles in which
 their ports are free, oldest first.
 
 The valid and owner flip-flops of a way are set when the way is allocated in
@@ -402,13 +423,15 @@ Drain
 ~~~~~
 
 A draining slot sends each of its lines once, at most one per cycle, while it
-holds a drain credit. The drain reads a line's two line macros, its tag and
-its byte-valid word in one cycle in which those ports are free, and clears the
-line's valid flip-flop in that cycle. It visits banks in turn and skips a bank
-whose ports are busy. It stays off any way that a store has taken and not yet
-written, in a store station or the write buffer, so that it never sends a line
-whose last bytes are still on their way. The slot is freed in the cycle after
-its last line has gone and its commit request is complete.
+holds a drain credit, and it claims a bank's ports only while it holds one, so
+that a drain that waits for L2 leaves them to the write buffer. The drain
+reads a line's two line macros, its tag and its byte-valid word in one cycle
+in which those ports are free, and clears the line's valid flip-flop in that
+cycle. It visits banks in turn and skips a bank whose ports are busy. It stays
+off any way that a store has taken and not yet written, in a store station or
+the write buffer, so that it never sends a line whose last bytes are still on
+their way. The slot is free from the cycle after its last line is on the drain
+port, and not before its commit request is complete.
 
 Abort and flash clear
 ~~~~~~~~~~~~~~~~~~~~~
@@ -430,22 +453,23 @@ the aborted slots. A dropped load still answers in its cycle, with no hit.
 Incoming signatures
 ~~~~~~~~~~~~~~~~~~~
 
-An incoming signature arrives as 8 flits at 512, one per cycle, with one tag.
-Each flit is written into a set of collection registers in its E2, which hold
-the whole signature (2,048 flip-flops at 512). In the cycle after the last
-flit's E2, all four hash banks of the held signature are intersected with both
-slots' read and write signatures, and the abort is decided in the next cycle.
+An incoming signature arrives as 8 flits at 512, at most one per cycle, with
+one tag. Each flit is written into a set of collection registers in its E2,
+which hold the whole signature (2,048 flip-flops at 512). In the cycle after
+the last flit's E2, all four hash banks of the held signature are intersected
+with both slots' read and write signatures, and the abort is decided two
+cycles later.
 
 Let the last flit be on the port in cycle *s*. The slot signatures that are
 intersected in cycle *s* + 2 hold all loads presented up to *s* - 1, because a
 load inserts at the end of its E3. The load presented in cycle *s* reaches its
 insert station in *s* + 2. It is tested against the held signature there, with
 the same selects as a line test, and its result joins the abort decision in
-*s* + 3. Stores at their insert station in *s* + 2 are tested the same way.
-Loads presented from *s* + 1 on are not tested against this signature, which
-the interface specification allows for the four cycles after the last flit.
-The held signature stays in its registers until the next signature's first
-flit.
+*s* + 4. Stores at their insert station in *s* + 2 are tested the same way.
+Loads presented from *s* + 1 on are not tested, unless the last flit waits at
+E1 behind a line snoop that waits for a tag port. These cycles then move later
+by that wait, and the loads presented meanwhile are tested too. The held
+signature stays in its registers until the next signature's first flit.
 
 Throughput and credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -458,10 +482,9 @@ moves one line per cycle at the same rate while loads and snoops go on.
 Partial stores into lines that are already held read and then write the line
 macros, so a stream of them on one bank runs at one store per two cycles.
 
-The commit and drain links start with 8 credits each. The block decides to
-send in cycle *t* and the flit is on the pins in *t* + 1. A credit returned *k*
-cycles after that is registered, added to the count, and used again in cycle
-*t* + 3 + *k*. Eight credits keep one flit per cycle going while the partner
+The commit and drain links start with 8 credits each. A credit pulse in cycle
+*P* lets a flit onto the commit port in *P* + 2 and a line onto the drain port
+in *P* + 3. Eight credits keep one flit per cycle going while the partner
 returns each credit within 5 cycles of taking its flit. A slower partner lowers
 the rate but loses nothing.
 
@@ -479,14 +502,14 @@ acknowledge returns. SRAMs, clock gates and synchronizers are used only
 through wrappers.
 
 A reset of the core domain alone (``rst_n``) frees both slots, clears all
-signatures, valid bits, outstanding flags, pipeline stations and write
-buffers, and sets the epoch to 0 and both credit counts to 8, so no partial
-packet survives it. The seeds, the core number and the chunk count keep their
-values. While it lasts, no store, snoop or credit is taken, loads return no
-hit and insert nothing, and ring accesses to registers complete at once with
-the error flag. The first cycle after it reports the abort with cause
-``reset``. The commit and drain links reset with the core domain, so their
-partners must reset with it.
+signatures, valid bits, outstanding flags, counters, pipeline stations and
+write buffers, and sets the epoch to 0 and both credit counts to 8, so no
+partial packet survives it. The seeds and the core number keep their values.
+While it lasts, no store, snoop or credit is taken, loads return no hit and
+insert nothing, and ring accesses to registers complete at once with the error
+flag. After it the block reports the abort with cause ``reset``, and the chunk
+count advances by one in the cycle of that report. The commit and drain links
+reset with the core domain, so their partners must reset with it.
 
 A reset of the ring domain alone (``ring_rst_n``) resets the ring node. While
 it lasts, ``ring_out_valid`` is low and ``ring_in`` is ignored, and the core
@@ -510,9 +533,11 @@ runs at 100 MHz on both clocks. The macros are not in the chains.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on
 ``scan_en``, so gated registers shift. They gate each hash-bank block's slot
-arrays, the wide pipeline registers, the write buffers and the seed registers.
-The store stations' data and the active seeds have one gate for each 64 bits,
-so that the tree can clock each gate beside its own registers.
+arrays, the wide pipeline registers, the write buffers, the seed registers and
+the commit unit's copy of the sending chunk's signatures, whose gate is
+enabled while a packet is live. The store stations' data and the active seeds
+have one gate for each 64 bits, so that the tree can clock each gate beside
+its own registers.
 
 Floorplan
 ---------
@@ -733,11 +758,11 @@ The protocol and pipeline models (see Protocol models) added these rules:
 
 The RTL settled these points that the interface leaves to the design:
 
-* The reset abort is reported in the second cycle after the synchronized
-  reset ends, and ``st_ready`` and ``sn_ready`` rise one cycle later.
+* The reset abort is reported 3 cycles after ``rst_n`` rises, and
+  ``st_ready`` and ``sn_ready`` rise one cycle later.
 * A load whose chunk is aborted while it is in flight returns no hit.
-* An overflow abort waits one cycle when the snoop unit aborts or
-  acknowledges in the same cycle.
+* Overflow and timeout aborts of the store unit give way to the snoop
+  unit's decisions (Aborts).
 * The tag macro's two state bits hold a one and the owning slot. They are
   written but never read.
 * The drain skips a set that a store not yet past its lookup will write, so
@@ -759,8 +784,8 @@ the pipeline:
 * A partial store at the compare station reads the lines and byte-valid words
   of every valid way whenever their ports are free, and moves on only in a
   cycle in which its source way was read.
-* The drain's claim yields to any buffered write of its way, and the claimed
-  line is left out of the next search.
+* The drain's claim yields to any buffered write of its way, and only the
+  line that it issues is left out of the next search.
 * A store writes its tag in E3 only in a cycle without a buffered tag write,
   because both ways take their write data from one bus, which the retire
   decision of that cycle selects.
