@@ -93,7 +93,7 @@ commit unit's copy of the sending chunk's two signatures (2 x 4 x
 ``SIG_BITS``, 1,024 flip-flops at 128).
 
 The planned size stays about 86,000 cells, an estimate made before the RTL.
-Synthesis at ``SIG_BITS`` 128 gives 104,751 cells. The specification's limits
+Synthesis at ``SIG_BITS`` 128 gives 107,211 cells. The specification's limits
 allow at most 172,000 cells, twice the planned size, because synthesis
 settings alone move the count by about half.
 
@@ -153,8 +153,8 @@ running and collects the home of each line that the chunk loads or stores.
 Commit protocol
 ~~~~~~~~~~~~~~~
 
-A waiting chunk starts its commit request when none of its loads and stores is
-still ahead of its insert station, the commit port is between packets, no
+A waiting chunk starts its commit request when its commit marker has left the
+store pipeline's merge station behind its stores, the commit port is between packets, no
 acknowledgement or recall is waiting, and its tag is not outstanding. The
 request is one header flit and then the write and the read signature, each 4 x
 ``SIG_BITS`` / 256 flits, so 1 + 2 x 8 = 17 flits at 512 (9 at 256 and 5 at

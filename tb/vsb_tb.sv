@@ -2025,9 +2025,9 @@ module vsb_tb;
   // A store behind a load stream that holds its bank's tag port. The running chunk holds way 0 of sets 0 to 11
   // of bank 2, and a load of one of those lines is presented in every cycle. A store that hits a write
   // signature needs the tags of its set, so it loses the port in every cycle. It must abort its chunk with
-  // cause timeout after 16 cycles at the signature station. Presented in cycle P, it reaches that station in
-  // P + 2, so the abort is decided by P + 18 and reported by P + 19. The bound adds five cycles for the
-  // decision and the report.
+  // cause timeout after 16 refusals at the signature station. Presented in cycle P, it reaches that station
+  // in P + 2 and leaves it in P + 18, so the abort is decided in P + 19 and reported in P + 20. The bound
+  // leaves four cycles for snoop-port decisions that come first.
   localparam int TIMEOUT_BANK = 2;
   localparam int TIMEOUT_HELD = 12;
   localparam int TIMEOUT_LOADS = 300;
