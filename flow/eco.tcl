@@ -79,6 +79,37 @@ swap_rounds
 hold_repair
 lassign [vt_counts] cells slvt
 puts "flow: [expr {$slvt - $slvt_before}] cells swapped to SLVT, [format %.2f [expr {100.0 * $slvt / $cells}]]% SLVT"
+
+# Buffer again the ports whose buffer a timing repair rebuilt into logic, so that no port meets
+# logic directly. Each new buffer goes 2 um inside the port's edge, and nothing repairs after it.
+set port_buffer_cell BUFx4_ASAP7_75t_SL
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$die xMin] / double($dbu) + 2.0), [$die xMax] / double($dbu) - 2.0)}]
+  set y [expr {min(max($y, [$die yMin] / double($dbu) + 2.0), [$die yMax] / double($dbu) - 2.0)}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location [list $x $y] -buffer_name eco_port_buffer
+  puts "flow: buffered port [$bterm getName] again"
+  incr rebuffered
+}
+puts "flow: $rebuffered ports buffered again"
 puts "flow: eco added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Place the new and resized cells, and only those
