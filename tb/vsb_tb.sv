@@ -2797,6 +2797,102 @@ module vsb_tb;
     wait_cycles(20);
   endtask
 
+  // A store that hits the write signature at the compare station, while the tag write of a new line
+  // waits in the write buffer behind a load stream. The store reads its tags beside a load of its own
+  // set, and the compare station takes its view of those tags from the last tag reader, with the
+  // buffered tag put in place of the macro's. Set bit 2 is clear in the store's set and set in the
+  // buffered line's set, so both sides of that bit are compared.
+  // Without mirror, the store goes to the buffered new line itself, which it must find as its own,
+  // so the load of that line returns both stores. With mirror, the buffered new line has the store's
+  // tag in the set four above, and the store's own set holds another line of the chunk in the
+  // buffered line's way; the store must allocate the other way and leave that line alone.
+  // With second_entry, a new line of another set takes the first buffer entry ahead of the
+  // buffered line, and the full buffer also holds the store at the compare station until the
+  // stream ends.
+  task automatic buffered_reader_case(int bank, bit mirror, bit second_entry);
+    bit [25:0] base;
+    bit [25:0] tag;
+    bit [ADDR_BITS-1:0] held;
+    bit [ADDR_BITS-1:0] pending;
+    bit [ADDR_BITS-1:0] line;
+    bit [ADDR_BITS-1:0] late_stream;
+    bit [ADDR_BITS-1:0] ahead;
+    line_t list[$];
+    int set;
+    bit found;
+
+    base = 26'h2f0_0000 + 26'(bank * 26'h1_0000) + (mirror ? 26'h8000 : 26'h0) + (second_entry ? 26'h4000 : 26'h0);
+    set = 16 * bank + (mirror ? 8 : 0) + 1;
+    step($sformatf("corners: store to set %0d of bank %0d beside a tag write buffered for set %0d in entry %0d", set, bank,
+                   mirror ? set + 4 : set, second_entry));
+
+    // Held line of way 0 that the stream loads, in the store's set with mirror and beside it without
+    held = line_addr(base + 26'h10, mirror ? set : set + 2, bank);
+    late_stream = line_addr(base + 26'h20, set, bank);
+
+    // New lines must miss the write signature, so that they allocate without a tag read
+    list.delete();
+    list.push_back(line_of(held));
+    found = 0;
+    for (int k = 0; k < 4096 && !found; k++) begin
+      ahead = line_addr(base + 26'h30 + 26'(k), set + 3, bank);
+      found = !in_flat(model.signature_of(list), line_of(ahead)) &&
+              !model.in_write_signature(model.running, line_of(ahead));
+    end
+    if (second_entry)
+      list.push_back(line_of(ahead));
+    for (int k = 0; k < 4096 && found; k++) begin
+      tag = base + 26'h1000 + 26'(k);
+      pending = line_addr(tag, mirror ? set + 4 : set, bank);
+      line = line_addr(tag, set, bank);
+      if (mirror)
+        list.push_back(line_of(line));
+      if (!in_flat(model.signature_of(list), line_of(pending)) && !model.in_write_signature(model.running, line_of(pending)))
+        break;
+      if (mirror)
+        void'(list.pop_back());
+      found = k < 4095;
+    end
+    if (!found) begin
+      model.fail("bench: no new line that misses the write signature");
+      return;
+    end
+
+    // Put the stored line in the write signature without a way, and hold way 0 of the stream's set
+    push_store(held, '1);
+    if (mirror)
+      push_store(line, '0);
+    wait_stores_done();
+    wait_cycles(12);
+
+    // Allocate the new line while the stream holds way 0's tag port, so that its tag write waits in the buffer
+    stream_addr = held;
+    load_feed = 6;
+    wait_cycles(4);
+    if (second_entry)
+      push_store(ahead, '1);
+    push_store(pending, '1);
+    wait_stores_done();
+    wait_cycles(10);
+
+    // Read the tags beside loads of the store's own set, then end the stream so that a partial store gets its line
+    if (!mirror)
+      stream_addr = late_stream;
+    wait_cycles(2);
+    push_store(line, 64'h0000_ff00_00ff_ff00);
+    wait_stores_done();
+    wait_cycles(6);
+    load_feed = 0;
+    wait_cycles(16);
+
+    push_load(line, '1);
+    push_load(pending, '1);
+    push_load(held, '1);
+    if (second_entry)
+      push_load(ahead, '1);
+    wait_cycles(8);
+  endtask
+
   task automatic test_corners();
     step("corners: partial store merged into the second buffer entry of its new line, every bank");
     merge_tag_case();
@@ -2821,6 +2917,12 @@ module vsb_tb;
         compare_wait_snoop_case(b, w == 1);
     push_store(line_addr(26'h2d0_0000, 5, 1), '1);
     commit_and_drain();
+
+    for (int b = 0; b < BANKS; b++)
+      for (int m = 0; m < 4; m++) begin
+        buffered_reader_case(b, m[0], m[1]);
+        commit_and_drain();
+      end
 
     step("corners: drain of both ways of bank 3 beside a paced stream of new lines to way 0 of bank 3");
     drain_stores_case();
