@@ -105,3 +105,6 @@ gated_tree_one_level,rtl_103448_cells,cts_tree_repair_design,-284.0,-60505.2,-99
 gated_tree_three_levels,rtl_103448_cells,cts_tree_repair_design,-274.0,-56967.7,-50.1,,,
 drain_combo_flow,rtl_108108_cells,eco_detailed_route,-367.42,-354532.23,4.85,,0,48807
 signoff_repeat_e8af9ea,rtl_103448_cells,signoff_slow_fast,-129.0,-15420,1.7,,0,47869
+repairs_route,rtl_107211_cells,route_detailed,-199.65,-78498.46,-1.73,12998,0,48038
+repairs_eco_port_buffers,rtl_107211_cells,eco_detailed_route,-151.84,-42465.60,4.20,,0,48321
+signoff_stopped_b85d0b4,rtl_107211_cells,signoff_slow_fast,-136.3,-32320,,,,
