@@ -1,6 +1,42 @@
 Sign-off report excerpts
 ========================
 
+Sign-off run on commit d61e459
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit d61e459, the
+layout of the repaired RTL with the closing ECO's port buffers. The checks
+that had reported 5,149 s into the run, when this record was written::
+
+    PASS  lock, size, placement, design, structure, grid, crossings, equiv,
+          lvs, rtl, coverage, bench, power, electrical, parasitics, corners,
+          macros, ir, gatesim
+    OPEN  slack        35 of 36 items passed, 3145 s
+    fail setup/func/SS: -0.13731 ns (at least 0), u_store.sb_set_hot[10]$_DFF_P_/QN
+      to clone_1_u_store_u_sc_gate_u_cell/ENA; 607 of 48645 endpoints miss, by
+      33.28 ns in all [open: ...]
+
+From the timing reports of the same run: setup at TT +0.5 ps, hold +2.5 ps
+at FF and +4.5 ps at SS in both modes. IR drop (``ir/VDD.log``,
+``ir/VSS.log``)::
+
+    Percentage drop  : 1.55 %
+    Percentage drop  : 1.63 %
+
+Stopped run on commit b85d0b4
+-----------------------------
+
+The same RTL before the closing ECO buffered ports again. Stopped after
+its ``ir`` check (5,009 s), see runs/eco_port_buffers.rst::
+
+    FAIL  electrical   12 of 13 items passed, 3929 s
+      fail port_buffers: 3 ports meet logic with no buffer or pad between:
+        st_epoch[1], st_epoch[2], st_epoch[3]
+    OPEN  slack        35 of 36 items passed, 3961 s
+      fail setup/func/SS: -0.13629 ns (at least 0), u_store.sb_set_hot[10]$_DFF_P_/QN
+        to clone_1_u_store_u_sc_gate_u_cell/ENA; 597 of 48645 endpoints miss, by
+        32.32 ns in all [open: ...]
+
 Repeat on commit e8af9ea
 ------------------------
 
