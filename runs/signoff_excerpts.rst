@@ -6,11 +6,11 @@ Sign-off run on commit d61e459
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit d61e459, the
 layout of the repaired RTL with the closing ECO's port buffers. The checks
-that had reported 5,149 s into the run, when this record was written::
+that had reported 7,207 s into the run, when this record was written::
 
     PASS  lock, size, placement, design, structure, grid, crossings, equiv,
           lvs, rtl, coverage, bench, power, electrical, parasitics, corners,
-          macros, ir, gatesim
+          macros, ir, gatesim, routing
     OPEN  slack        35 of 36 items passed, 3145 s
     fail setup/func/SS: -0.13731 ns (at least 0), u_store.sb_set_hot[10]$_DFF_P_/QN
       to clone_1_u_store_u_sc_gate_u_cell/ENA; 607 of 48645 endpoints miss, by
