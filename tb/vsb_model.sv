@@ -20,12 +20,17 @@ package vsb_model_pkg;
   localparam int STORE_TAG_WAIT = 16;
   localparam int STORE_WAIT_READY = 6;
   localparam int LOAD_BANK_HISTORY = 1000;
+  localparam int STREAM_LEAD = 2;
+  localparam int STREAM_CYCLES = 18;
+  localparam int TAG_TIMEOUT_CYCLES = 20;
+  localparam int LINE_TIMEOUT_CYCLES = 21;
+  localparam int SNOOP_DECISION_LAG = 5;
 
   typedef bit [LINE_ADDR_BITS-1:0] line_t;
 
   typedef enum int {RUNNING, WAITING, SENDING, PENDING, DRAINING, DONE, ABORTED} chunk_state_e;
   typedef enum int {RECALL_NONE, RECALL_REQUIRED, RECALL_OPTIONAL, RECALL_SENT} recall_e;
-  typedef enum int {EXP_SNOOP, EXP_SIGNATURE, EXP_FAILURE, EXP_OVERFLOW} expect_kind_e;
+  typedef enum int {EXP_SNOOP, EXP_SIGNATURE, EXP_FAILURE, EXP_OVERFLOW, EXP_TIMEOUT} expect_kind_e;
 
   // One cycle of every port, sampled at the rising edge of clk
   typedef struct {
@@ -200,6 +205,14 @@ package vsb_model_pkg;
     int index[HASH_BANKS];
   endclass
 
+  // A store that hit a write signature, with a load stream on its bank that may hold the ports it reads.
+  // Loads of its own line refuse its line read, and loads of held lines in other sets its tag read.
+  class stream_watch;
+    store_record store;
+    bit own_line;
+    bit other_sets;
+  endclass
+
   class expectation;
     expect_kind_e kind;
     int cycle;
@@ -253,6 +266,9 @@ package vsb_model_pkg;
     load_record loads[$];
     store_record settling[$];
     store_record hit_stores[$];
+    stream_watch watches[$];
+    int last_store_cycle;
+    int snoop_cycles[$];
     int bank_loads[BANKS][$];
     int ready_count;
     expectation open[$];
@@ -279,8 +295,6 @@ package vsb_model_pkg;
     bit [7:0] recalls_seen[$];
     int commits_ok;
     int last_abort_cycle;
-    int requests_cycle;
-    int requests_in_cycle;
 
     // Expected counters as ranges
     int count_min[8];
@@ -318,6 +332,7 @@ package vsb_model_pkg;
       snoop_stall = 0;
       commits_ok = 0;
       last_abort_cycle = -1000;
+      last_store_cycle = -1000;
       clear_counters();
     endfunction
 
@@ -550,6 +565,7 @@ package vsb_model_pkg;
         ready_count++;
       if (s.st_valid && s.st_ready)
         take_store(s);
+      follow_streams();
       settle_stores();
       check_deadlines();
       finish_empty_drain();
@@ -647,6 +663,7 @@ package vsb_model_pkg;
       outstanding.delete();
       recall_wait.delete();
       settling.delete();
+      watches.delete();
       incoming_flits.delete();
       packet_left = 0;
       packet_owner = null;
@@ -716,14 +733,12 @@ package vsb_model_pkg;
       end
       settle_tag(oldest, s.abort_tag);
 
+      if (s.abort_cause == ABORT_TIMEOUT)
+        check_timeout_not_early();
       justified = justify_abort(s.abort_cause, oldest);
       if (!justified)
         fail($sformatf("unexpected abort: cause %0d tag %02x", s.abort_cause, s.abort_tag));
       count_abort(s.abort_cause);
-
-      // Requests on the ports in the deciding cycle may or may not count as stale
-      if (requests_cycle == decided)
-        count(6, 0, requests_in_cycle);
 
       // A commit in the deciding cycle may have been dropped with its chunk instead
       alternative = 0;
@@ -880,6 +895,7 @@ package vsb_model_pkg;
         end
         EXP_FAILURE: return cause == ABORT_FAILURE && e.target == c;
         EXP_OVERFLOW: return cause == ABORT_OVERFLOW && e.target == c;
+        EXP_TIMEOUT: return cause == ABORT_TIMEOUT && e.target == c;
         default: return 0;
       endcase
     endfunction
@@ -929,7 +945,6 @@ package vsb_model_pkg;
         loads.push_back(r);
         return;
       end
-      note_request();
       r.run = running;
       r.old = older;
       r.run_held = '0;
@@ -1034,12 +1049,15 @@ package vsb_model_pkg;
         count(6, 1, 1);
         return;
       end
-      note_request();
       if (s.st_commit) begin
+        last_store_cycle = now;
         take_commit();
         return;
       end
       line = s.st_addr[ADDR_BITS-1:6];
+      if (s.st_mask != '0 && now - last_store_cycle > STORE_SETTLE && settling.size() == 0)
+        watch_stream(line, s.st_mask);
+      last_store_cycle = now;
       if (watching && line == watch_line)
         $display("watch %0d: store mask %016x to chunk %02x, held before %0d, lines in set %0d, older %02x holds %0d",
                  now, s.st_mask, running.tag, running.lines.exists(line), running.lines_in_set(set_slot(line)),
@@ -1103,14 +1121,6 @@ package vsb_model_pkg;
         end
     endfunction
 
-    function void note_request();
-      if (requests_cycle != now) begin
-        requests_cycle = now;
-        requests_in_cycle = 0;
-      end
-      requests_in_cycle++;
-    endfunction
-
     // The bytes of an overflowing store may be forwarded until the abort
     function void keep_overflow_bytes(line_t line, bit [511:0] data, bit [63:0] mask);
       line_entry entry;
@@ -1146,6 +1156,146 @@ package vsb_model_pkg;
       note($sformatf("overflow expected for line %09x", line));
     endfunction
 
+    // The store's pipeline is idle and its write signature hit is certain. Its own line is read only for a
+    // partial mask, and a copy also needs a free way of its set.
+    function void watch_stream(line_t line, bit [63:0] mask);
+      stream_watch w;
+      bit hit;
+      bit reads_line;
+      int slot;
+      slot = set_slot(line);
+      hit = wr_member_def(running, line) || (older != null && older.undecided() && wr_member_def(older, line));
+      if (!hit)
+        return;
+      reads_line = 0;
+      if (mask != '1) begin
+        if (running.lines.exists(line))
+          reads_line = held_settled(running, line);
+        else if (older != null && older.undecided())
+          reads_line = held_settled(older, line) && running.lines_in_set(slot) + older.lines_in_set(slot) < WAYS;
+      end
+      w = new();
+      w.store = new();
+      w.store.owner = running;
+      w.store.line = line;
+      w.store.cycle = now;
+      w.own_line = reads_line;
+      w.other_sets = 1;
+      foreach (loads[i])
+        if (loads[i].cycle >= now - STREAM_LEAD)
+          judge_stream_load(w, loads[i]);
+      for (int c = now - STREAM_LEAD; c <= now; c++)
+        if (!load_in_cycle(c)) begin
+          w.own_line = 0;
+          w.other_sets = 0;
+        end
+      if (w.own_line || w.other_sets)
+        watches.push_back(w);
+    endfunction
+
+    function bit load_in_cycle(int cycle);
+      foreach (loads[i])
+        if (loads[i].cycle == cycle && !loads[i].stale && !loads[i].in_reset)
+          return 1;
+      return 0;
+    endfunction
+
+    // A load keeps a stream only when it certainly takes the port that the store needs
+    function void judge_stream_load(stream_watch w, load_record r);
+      chunk owner;
+      owner = w.store.owner;
+      if (r.stale || r.in_reset) begin
+        w.own_line = 0;
+        w.other_sets = 0;
+        return;
+      end
+      if (r.line != w.store.line)
+        w.own_line = 0;
+      if (bank_of(r.line) != bank_of(w.store.line) || set_slot(r.line) == set_slot(w.store.line) || !held_settled(owner, r.line))
+        w.other_sets = 0;
+    endfunction
+
+    function bit held_settled(chunk c, line_t line);
+      if (c == null || !c.holds(line))
+        return 0;
+      return c.lines[line].settled && !c.lines[line].phantom;
+    endfunction
+
+    // Follow each stream to the store's last refusal, then expect the store's time-out
+    function void follow_streams();
+      stream_watch keep[$];
+      foreach (watches[i]) begin
+        stream_watch w;
+        w = watches[i];
+        if (w.store.cycle < now && !load_in_cycle(now)) begin
+          w.own_line = 0;
+          w.other_sets = 0;
+        end
+        if (w.store.cycle < now)
+          foreach (loads[k])
+            if (loads[k].cycle == now)
+              judge_stream_load(w, loads[k]);
+        if (!(w.own_line || w.other_sets) || !w.store.owner.live())
+          continue;
+        if (now < w.store.cycle + STREAM_CYCLES) begin
+          keep.push_back(w);
+          continue;
+        end
+        expect_timeout(w);
+      end
+      watches = keep;
+    endfunction
+
+    // Interface, Store port: t + 20 with the tag read refused, t + 21 with only the line read refused
+    function void expect_timeout(stream_watch w);
+      expectation e;
+      string refused;
+      refused = w.own_line ? "line read" : "tag read";
+      e = new();
+      e.kind = EXP_TIMEOUT;
+      e.cycle = w.store.cycle;
+      e.line = w.store.line;
+      e.target = w.store.owner;
+      e.candidates.push_back(e.target);
+      e.definite.push_back(e.target);
+      e.deadline = e.cycle + (w.own_line ? LINE_TIMEOUT_CYCLES : TAG_TIMEOUT_CYCLES);
+      open.push_back(e);
+      note($sformatf("store of line %09x taken at %0d must time out by %0d (%s refused)", e.line, e.cycle, e.deadline,
+                     refused));
+    endfunction
+
+    // Each snoop-port decision delays a store's time-out by one cycle
+    function int snoops_since(int cycle);
+      int n;
+      n = 0;
+      foreach (snoop_cycles[i])
+        if (snoop_cycles[i] >= cycle)
+          n++;
+      return n;
+    endfunction
+
+    function int deadline_of(expectation e);
+      if (e.kind != EXP_TIMEOUT)
+        return e.deadline;
+      return e.deadline + snoops_since(e.cycle - SNOOP_DECISION_LAG);
+    endfunction
+
+    // Nor does the time-out come before t + 20, unless a line snoop's own time-out may have caused it
+    function void check_timeout_not_early();
+      foreach (watches[i])
+        if ((watches[i].own_line || watches[i].other_sets) && watches[i].store.owner.live())
+          timeout_not_before(watches[i].store.cycle, watches[i].store.line);
+      foreach (open[i])
+        if (open[i].kind == EXP_TIMEOUT && !open[i].matched)
+          timeout_not_before(open[i].cycle, open[i].line);
+    endfunction
+
+    function void timeout_not_before(int cycle, line_t line);
+      if (now < cycle + TAG_TIMEOUT_CYCLES && snoops_since(cycle - SNOOP_DECISION_LAG) == 0)
+        fail($sformatf("timeout abort %0d cycles after the store of line %09x behind a load stream, expected %0d or %0d",
+                       now - cycle, line, TAG_TIMEOUT_CYCLES, LINE_TIMEOUT_CYCLES));
+    endfunction
+
     function void take_commit();
       if (older != null && older.state == DRAINING && older.remaining == 0) begin
         older.state = DONE;
@@ -1165,11 +1315,12 @@ package vsb_model_pkg;
 
     // Stores reach the write signature within a few cycles of moving pipeline
     function void settle_stores();
-      while (settling.size() != 0 &&
-             now - settling[0].cycle >= STORE_SETTLE &&
-             ready_count - settling[0].ready_mark >= STORE_SETTLE) begin
+      while (settling.size() != 0) begin
         store_record record;
-        record = settling.pop_front();
+        record = settling[0];
+        if (now - record.cycle < STORE_SETTLE || ready_count - record.ready_mark < STORE_SETTLE)
+          break;
+        void'(settling.pop_front());
         for (int b = 0; b < HASH_BANKS; b++)
           if (record.owner.wr_def[record.index[b]] == NEVER)
             record.owner.wr_def[record.index[b]] = now;
@@ -1180,6 +1331,9 @@ package vsb_model_pkg;
 
     // Snoop port
     function void take_snoop(port_sample_t s);
+      snoop_cycles.push_back(now);
+      while (snoop_cycles[0] < now - HISTORY_CYCLES)
+        void'(snoop_cycles.pop_front());
       if (s.sn_type != SN_SIG && incoming_flits.size() != 0) begin
         fail("snoop transfer between the flits of an incoming signature");
         incoming_flits.delete();
@@ -1581,7 +1735,7 @@ package vsb_model_pkg;
       foreach (open[i]) begin
         if (open[i].matched)
           continue;
-        if (now > open[i].deadline) begin
+        if (now > deadline_of(open[i])) begin
           bit live;
           live = 0;
           foreach (open[i].definite[k])
@@ -1591,7 +1745,8 @@ package vsb_model_pkg;
           if (live)
             fail($sformatf("no abort for %s taken at %0d (line %09x)",
                            open[i].kind == EXP_SNOOP ? "line snoop" :
-                           open[i].kind == EXP_FAILURE ? "commit failure" : "overflowing store",
+                           open[i].kind == EXP_FAILURE ? "commit failure" :
+                           open[i].kind == EXP_TIMEOUT ? "store behind a load stream" : "overflowing store",
                            open[i].cycle, open[i].line));
           continue;
         end

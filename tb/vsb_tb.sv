@@ -211,6 +211,7 @@ module vsb_tb;
   int dr_delay_min = 1;
   int dr_delay_max = 3;
   bit cm_hold = 0;
+  int cm_allowance = 0;
   bit dr_hold = 0;
   int dr_pulse_at = -1;
 
@@ -490,9 +491,12 @@ module vsb_tb;
     // Credits
     cm_credit <= 1'b0;
     dr_credit <= 1'b0;
-    if (!cm_hold && cm_returns.size() != 0 && cm_returns[0] <= cycle_count + 1) begin
+    // A held link returns only its allowance
+    if ((!cm_hold || cm_allowance > 0) && cm_returns.size() != 0 && cm_returns[0] <= cycle_count + 1) begin
       void'(cm_returns.pop_front());
       cm_credit <= 1'b1;
+      if (cm_hold)
+        cm_allowance--;
     end
     // A pulse set by a case returns one owed credit in that exact cycle, even while L2 holds the others
     if (dr_pulse_at == cycle_count + 1 && dr_returns.size() != 0) begin
@@ -1137,6 +1141,24 @@ module vsb_tb;
     tag = model.older_tag();
   endtask
 
+  // Hold the commit link so that exactly the given number of flits can still go out. Acknowledgements of
+  // quiet signatures take the credits beyond them, and the link returns the credits that a longer run of
+  // flits lacks, because a commit request takes more than the 8 credits above SIG_BITS 128.
+  task automatic hold_commit_credits(int flits, bit [7:0] first_tag);
+    if (model.commit_credits_used != 0)
+      model.fail($sformatf("bench: %0d commit credits out before the link is held", model.commit_credits_used));
+    cm_hold = 1;
+    cm_allowance = (flits > COMMIT_CREDITS) ? flits - COMMIT_CREDITS : 0;
+    for (int i = 0; i < COMMIT_CREDITS - flits; i++)
+      push_signature(first_tag + 8'(i), quiet_signature());
+    wait_snoops_done();
+  endtask
+
+  function automatic void release_commit_credits();
+    cm_hold = 0;
+    cm_allowance = 0;
+  endfunction
+
   task automatic wait_load_hit(output int latency);
     int previous_hit;
     int start;
@@ -1308,11 +1330,8 @@ module vsb_tb;
     wait_stores_done();
     wait_cycles(20);
 
-    // Use up credits with acknowledges so that the request stops after its write signature
-    cm_hold = 1;
-    for (int i = 0; i < COMMIT_CREDITS - 1 - SIG_FLITS; i++)
-      push_signature(8'hc0 + 8'(i), quiet_signature());
-    wait_snoops_done();
+    // Leave credits for the header and the write signature only
+    hold_commit_credits(1 + SIG_FLITS, 8'hc0);
     push_commit();
     wait_stores_done();
     snoop_feed = 1;
@@ -1328,7 +1347,7 @@ module vsb_tb;
     start_stores(4);
     wait_cycles(3);
     core_reset(8);
-    cm_hold = 0;
+    release_commit_credits();
     push_result(old_tag, 1);
     wait_cycles(50);
     store_feed = 0;
@@ -1581,18 +1600,15 @@ module vsb_tb;
     if (model.commit_credits_used != 0)
       model.fail($sformatf("bench: %0d commit credits out before the M1 case", model.commit_credits_used));
 
+    // Leave credits for tag 0's request and recall only, so that tag 2 can only wait
+    hold_commit_credits(2 * SIG_FLITS + 2, 8'hd0);
+
     // Tag 0 sends its request and is aborted with tag 1, leaving tag 0 outstanding
-    cm_hold = 1;
     push_store(first_line, '1);
     commit_held(tag0);
     aborts_before = aborts_seen;
     push_line_snoop(first_line);
     wait_aborts(aborts_before + 1);
-
-    // Use up the last credits with acknowledgements, so that tag 2 can only wait
-    for (int i = 0; i < COMMIT_CREDITS - 2 * SIG_FLITS - 2; i++)
-      push_signature(8'hd0 + 8'(i), quiet_signature());
-    wait_snoops_done();
     wait_cycles(10);
 
     // Tag 2 reads the line, closes and is aborted while it waits
@@ -1614,7 +1630,7 @@ module vsb_tb;
     push_store(line_addr(26'hE90 + 26'(success), 22, 3), '1);
     push_commit();
     wait_stores_done();
-    cm_hold = 0;
+    release_commit_credits();
     wait_cycles(80);
     if (model.older_state() != WAITING || model.older_tag() != tag0)
       model.fail($sformatf("bench: chunk %02x in state %0d while tag %02x is outstanding, expected waiting",
@@ -1633,20 +1649,18 @@ module vsb_tb;
       fill(26'hEA0 + 26'(left), 6, 8 * left);
       wait_stores_done();
       wait_cycles(30);
-      cm_hold = 1;
-      for (int i = 0; i < COMMIT_CREDITS - left; i++)
-        push_signature(8'hb0 + 8'(i), quiet_signature());
-      wait_snoops_done();
+      hold_commit_credits(left, 8'hb0);
       wait_cycles(12);
       push_commit();
       wait_stores_done();
       start = cycle_count;
       while (!(model.packet_left != 0 && model.packet_index == left - 1) && cycle_count - start < 200)
         @(cycle_done);
-      if (model.packet_left == 0)
-        model.fail($sformatf("bench: commit request did not stop after %0d flits", left));
       wait_cycles(1 + left % 3);
-      cm_hold = 0;
+      if (model.packet_left == 0 || model.packet_index != left - 1)
+        model.fail($sformatf("bench: commit request did not stop after %0d flits (%0d sent)", left,
+                             model.packet_left == 0 ? 2 * SIG_FLITS + 1 : model.packet_index + 1));
+      release_commit_credits();
       wait_older_gone();
     end
   endtask
@@ -1677,10 +1691,7 @@ module vsb_tb;
     wait_cycles(12);
 
     // Leave one credit for the header
-    cm_hold = 1;
-    for (int i = 0; i < COMMIT_CREDITS - 1; i++)
-      push_signature(8'hc8 + 8'(i), quiet_signature());
-    wait_snoops_done();
+    hold_commit_credits(1, 8'hc8);
     wait_cycles(12);
     push_commit();
     wait_stores_done();
@@ -1689,7 +1700,7 @@ module vsb_tb;
       @(cycle_done);
     if (model.packet_left == 0 || model.packet_index != 0) begin
       model.fail("bench: commit request did not stop after its header");
-      cm_hold = 0;
+      release_commit_credits();
       return;
     end
     header_at = cycle_count - 1;
@@ -1720,7 +1731,7 @@ module vsb_tb;
                              model.older_state()));
     end else
       wait_cycles(20);
-    cm_hold = 0;
+    release_commit_credits();
     wait_stores_done();
     wait_cycles(40);
     if (reuse_slot) begin
@@ -2039,9 +2050,12 @@ module vsb_tb;
     bit [25:0] base;
     bit [ADDR_BITS-1:0] held[TIMEOUT_HELD];
     bit [ADDR_BITS-1:0] line;
+    bit [ADDR_BITS-1:0] setter;
     bit [SIG_FLAT-1:0] written;
     bit [7:0] tag;
     line_t list[$];
+    int index[HASH_BANKS];
+    int setter_index[HASH_BANKS];
     int set;
     int start;
     int aborts_before;
@@ -2073,18 +2087,29 @@ module vsb_tb;
     end
     written = model.signature_of(list);
 
-    // The held line hits for real, or a new line whose signature bits the others set hits falsely
+    // The held line hits for real, or a new line hits falsely. Where the held lines leave one of the new
+    // line's bits clear, a line of another bank that sets it is stored too, because at SIG_BITS 256 and
+    // 512 the held lines alone rarely cover a line of the store's set.
     if (true_hit)
       line = line_addr(base + 26'h2, set, TIMEOUT_BANK);
     else begin
-      found = 0;
-      for (int k = 0; k < 262144 && !found; k++) begin
-        line = line_addr(base + 26'h100 + 26'(k), set, TIMEOUT_BANK);
-        found = in_flat(written, line_of(line));
-      end
-      if (!found) begin
-        model.fail("bench: no false write-signature hit found for the timeout case");
-        return;
+      line = line_addr(base + 26'h100, set, TIMEOUT_BANK);
+      model.line_indices(line_of(line), index);
+      for (int b = 0; b < HASH_BANKS; b++) begin
+        found = written[index[b]];
+        for (int k = 0; k < 65536 && !found; k++) begin
+          setter = line_addr(base + 26'h200 + 26'(k), 48 + b, (TIMEOUT_BANK + 1) % BANKS);
+          model.line_indices(line_of(setter), setter_index);
+          found = (setter_index[b] == index[b]);
+        end
+        if (!found) begin
+          model.fail($sformatf("bench: no line sets bit %0d of hash bank %0d for the false hit", index[b], b));
+          return;
+        end
+        if (!written[index[b]]) begin
+          push_store(setter, '1);
+          add_to_flat(written, line_of(setter));
+        end
       end
     end
     wait_stores_done();
@@ -2178,6 +2203,71 @@ module vsb_tb;
     wait_cycles(12);
     push_load(line, '1);
     wait_cycles(8);
+    commit_and_drain();
+  endtask
+
+  // A partial store behind a stream of loads of its own line. A load of the store's set shares its tag read
+  // with the store, which so reaches the compare station, and the loads then take the line port of the
+  // store's way in every cycle, and the byte-valid port that a copy also reads. After 16 refusals there the
+  // store's chunk must be aborted with cause timeout, which the model expects in P + 21 for a store presented
+  // in P. With second_way the line is in way 1. With copy the older chunk holds the line and waits for its
+  // result, so the store copies it into way 1.
+  localparam int COMPARE_LOADS = 40;
+
+  task automatic compare_timeout_case(bit second_way, bit copy);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] line;
+    bit [7:0] tag;
+    bit [7:0] older_tag;
+    int set;
+    int start;
+    int aborts_before;
+    string kind;
+
+    base = 26'h2f0_0000 + 26'({second_way, copy} << 12);
+    set = 20 + {second_way, copy};
+    kind = copy ? "copy of the older chunk's line in way 0" : second_way ? "own line in way 1" : "own line in way 0";
+    step($sformatf("pipeline: partial store behind loads of its own line (%s)", kind));
+
+    // The line, behind another line of its set for way 1, committed and held pending for a copy
+    line = line_addr(base, set, TIMEOUT_BANK);
+    if (second_way)
+      push_store(line_addr(base + 26'h1, set, TIMEOUT_BANK), '1);
+    push_store(line, '1);
+    wait_stores_done();
+    if (copy)
+      commit_held(older_tag);
+    wait_cycles(STORE_SETTLE + 6);
+
+    // Loads of the line from two cycles before the store, then the store and eight stores to other banks
+    start = cycle_count + 6;
+    for (int k = 0; k < COMPARE_LOADS; k++)
+      push_load(line, '1, start - 2 + k);
+    push_store(line, 64'h00ff_0000_f00f_0ff0, start);
+    for (int j = 0; j < 8; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (TIMEOUT_BANK + 1 + j % 3) % BANKS), '1, start);
+    tag = model.running_tag();
+    aborts_before = aborts_seen;
+    while (cycle_count <= start + TIMEOUT_BOUND)
+      @(cycle_done);
+    if (aborts_seen == aborts_before)
+      model.fail($sformatf("store presented at %0d behind loads of its line (%s): no timeout abort by %0d",
+                           start, kind, start + TIMEOUT_BOUND));
+    else if (last_abort_cause != ABORT_TIMEOUT || last_abort_tag != tag)
+      model.fail($sformatf("store behind loads of its line (%s): abort at %0d with cause %0d tag %02x, expected cause %0d tag %02x",
+                           kind, last_abort_seen, last_abort_cause, last_abort_tag, ABORT_TIMEOUT, tag));
+    else
+      $display("pipeline: timeout abort %0d cycles after the store at the compare station", last_abort_seen - start);
+
+    // Let the stream end, then drain the older chunk and whatever the new chunk holds
+    while (load_queue.size() != 0)
+      @(cycle_done);
+    wait_stores_done();
+    wait_cycles(12);
+    if (copy) begin
+      release_result(older_tag);
+      wait_older_gone();
+    end
     commit_and_drain();
   endtask
 
@@ -2390,12 +2480,19 @@ module vsb_tb;
     for (int v = 0; v < 8; v++)
       store_timeout_case(v[2], v[1], v[0]);
     store_miss_case();
+    compare_timeout_case(0, 0);
+    compare_timeout_case(1, 0);
+    compare_timeout_case(0, 1);
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
     step("pipeline: new lines on bank 0 with loads on bank 1 and snoops on bank 2");
     for (int s = 0; s < 64; s++)
       push_store(line_addr(26'h1200, s, 1), '1);
     wait_stores_done();
+
+    // Let bank 1's write buffer empty first, because a store that waits there for room behind the load
+    // stream waits without bound
+    wait_cycles(STORE_SETTLE + 4);
     feed_bank = 0;
     feed_tag = 26'h1300;
     start = cycle_count;
