@@ -50,6 +50,12 @@ flops, 2,161 shift cycles), and ``make scan_shift_fault`` failed as it must
 four-state run after ``make targets``, and writes each part's verdict to
 ``build/signoff/parts.txt``.
 
+In the sign-off run of commit 7e34215, on the layout of the repaired RTL
+(commit d61e459), the scan shift ran on its final database and chain table
+and all 32 chains shifted with no wrong bit (longest chain 685 flops, 2,263
+shift cycles), and the four-state run passed (3,818 cycles, 16 lines
+drained, 2 aborts).
+
 Synchronizer first stages
 -------------------------
 

@@ -108,3 +108,4 @@ signoff_repeat_e8af9ea,rtl_103448_cells,signoff_slow_fast,-129.0,-15420,1.7,,0,4
 repairs_route,rtl_107211_cells,route_detailed,-199.65,-78498.46,-1.73,12998,0,48038
 repairs_eco_port_buffers,rtl_107211_cells,eco_detailed_route,-151.84,-42465.60,4.20,,0,48321
 signoff_stopped_b85d0b4,rtl_107211_cells,signoff_slow_fast,-136.3,-32320,,,,
+signoff_7e34215,rtl_107211_cells,signoff_slow_fast,-137.3,-33280,2.5,,0,

@@ -1,27 +1,64 @@
 Sign-off report excerpts
 ========================
 
-Sign-off run on commit d61e459
+Sign-off run on commit 7e34215
 ------------------------------
 
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit d61e459, the
-layout of the repaired RTL with the closing ECO's port buffers. The checks
-that had reported 7,207 s into the run, when this record was written::
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 7e34215, whose
+design, constraints and flow are those of commit d61e459: the layout of the
+repaired RTL with the closing ECO's port buffers. The flow's stages were up
+to date, so the run began with the sign-off command, which reported its last
+check after 10,197 s::
 
-    PASS  lock, size, placement, design, structure, grid, crossings, equiv,
-          lvs, rtl, coverage, bench, power, electrical, parasitics, corners,
-          macros, ir, gatesim, routing
-    OPEN  slack        35 of 36 items passed, 3145 s
-    fail setup/func/SS: -0.13731 ns (at least 0), u_store.sb_set_hot[10]$_DFF_P_/QN
-      to clone_1_u_store_u_sc_gate_u_cell/ENA; 607 of 48645 endpoints miss, by
-      33.28 ns in all [open: ...]
+    PASS  drc          3 of 3 items passed, 8542 s
+    PASS  mutants      2 of 2 items passed, 8797 s
+      note: survivor 18 (all): rtl/vsb_bank.sv:215: ...
+      note: survivor 30 (all): rtl/vsb_store_unit.sv:622: ...
+    OPEN  slack        35 of 36 items passed, 2260 s
+      fail setup/func/SS: -0.13731 ns (at least 0), u_store.sb_set_hot[10]$_DFF_P_/QN
+        to clone_1_u_store_u_sc_gate_u_cell/ENA; 607 of 48645 endpoints miss, by
+        33.28 ns in all [open: ...]
+    OPEN  goals        8 of 9 items passed, 0 s
+      fail bench_drain_gbps: 67.93 (at least 71) [open: ...]
+    SIGNOFF OPEN vsb (not signed off): 26 passed; open: slack, goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
 
-From the timing reports of the same run: setup at TT +0.5 ps, hold +2.5 ps
-at FF and +4.5 ps at SS in both modes. IR drop (``ir/VDD.log``,
-``ir/VSS.log``)::
+Other items of the same run: setup at TT +0.5 ps, hold +2.5 ps at FF and
++4.5 ps at SS in both modes, output setup +45.0 ps at SS, IR drop 1.5461% on
+VDD and 1.6321% on VSS, clock port skew 41.8 ps at most (limit 45 ps),
+coverage 99.231% of lines and 97.351% of branches, mutants 28 of 30 and 20
+of 20. ``build/signoff/parts.txt``::
 
-    Percentage drop  : 1.55 %
-    Percentage drop  : 1.63 %
+    signoff: passed in 10197 s
+    targets: FAILED in 691 s
+    scan_shift: passed in 14 s
+    four_state: passed in 0 s
+
+The ``signoff`` part records the exit status, 0 for SIGNOFF OPEN. The
+failing step of ``make targets``::
+
+    bank_slack: FAIL, u_bank2 -> e4_ret: -4.4 ps setup at SS; u_bank3 -> e4_ret:
+      -44.4 ps setup at SS; u_bank3 line macros: -9.1 ps setup at SS
+    == bank_slack.SS: FAILED (exit 1, log build/targets/bank_slack.SS.log)
+
+The worst of them, from ``build/targets/bank_slack_paths_SS.rpt``::
+
+    0.7  460.2 ^ u_bank3.ld3_way$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)
+    2.5 1303.2 v u_bank0._19577_/Y (OR3x1_ASAP7_75t_SL)
+    4.6 1307.8 v u_load.e4_ret_data[447]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+    0.4 1295.8 ^ u_load.e4_ret_data[447]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+         -44.4   slack (VIOLATED)
+
+The scan shift and the four-state run::
+
+    scan_shift_tb: chain 31 on ring_clk,   89 flops, inverted 1: 0 of 2175 bits wrong
+    SCAN-SHIFT PASS: 32 chains
+    four_state_tb: 3818 cycles, 10 commit flits, 16 lines drained, 2 aborts
+    four_state: passed
+
+An earlier run of the same design on commit d61e459 was stopped by the end
+of a working session after its ``routing`` check (7,207 s), with the same
+figures as far as it went.
 
 Stopped run on commit b85d0b4
 -----------------------------
