@@ -2490,8 +2490,8 @@ module vsb_tb;
       push_store(line_addr(26'h1200, s, 1), '1);
     wait_stores_done();
 
-    // Let bank 1's write buffer empty first, because a store that waits there for room behind the load
-    // stream waits without bound
+    // Let bank 1's write buffer empty first. A store still waiting there for room when the loads start
+    // would time out and abort the chunk that this case measures.
     wait_cycles(STORE_SETTLE + 4);
     feed_bank = 0;
     feed_tag = 26'h1300;
@@ -2798,11 +2798,12 @@ module vsb_tb;
   // write can retire, and the store of the snooped line, which allocated a way of
   // its own set, waits for buffer room with its tag in no macro and no entry. The
   // stream then moves to the snooped line's set, which gives the snoop the tag port.
-  // The snooped store was taken more than eight cycles before the snoop with the
-  // store pipeline moving, so it has reached the write signature (Interface, Snoop
-  // port), the chunk holds the line, and the snoop must abort the running chunk with
-  // cause snoop. With second_way, way 0 of the set already holds a line of the chunk
-  // and the store allocates way 1.
+  // The snoop is presented 11 cycles after the snooped store was taken with the
+  // store pipeline moving, so the store has reached the write signature (Interface,
+  // Snoop port), the chunk holds the line, and the snoop must abort the running chunk
+  // with cause snoop. Its abort comes 5 cycles later, before the 16 counted cycles
+  // after which the stream would time the waiting store out. With second_way, way 0
+  // of the set already holds a line of the chunk and the store allocates way 1.
   task automatic compare_wait_snoop_case(int bank, bit second_way);
     bit [25:0] base;
     bit [ADDR_BITS-1:0] held;
@@ -2815,6 +2816,7 @@ module vsb_tb;
     bit [SIG_FLAT-1:0] read;
     line_t list[$];
     int set;
+    int taken;
     int aborts_before;
     bit found;
 
@@ -2880,12 +2882,12 @@ module vsb_tb;
     // The snooped line's store allocates and waits at the compare station
     push_store(line, '1);
     wait_stores_done();
+    taken = cycle_count - 1;
     wait_cycles(4);
     stream_addr = late_stream;
-    wait_cycles(STORE_SETTLE + 4);
 
     aborts_before = aborts_seen;
-    push_line_snoop(line);
+    push_line_snoop(line, taken + STORE_SETTLE + 2);
     wait_aborts(aborts_before + 1, 60);
     if (aborts_seen > aborts_before && last_abort_cause != ABORT_SNOOP)
       model.fail($sformatf("line snoop on a line waiting at the compare station aborted with cause %0d, expected %0d",
