@@ -202,6 +202,7 @@ package vsb_model_pkg;
     line_t line;
     int cycle;
     int ready_mark;
+    bit has_bytes;
     int index[HASH_BANKS];
   endclass
 
@@ -265,7 +266,7 @@ package vsb_model_pkg;
     // Pipelines and expectations
     load_record loads[$];
     store_record settling[$];
-    store_record hit_stores[$];
+    store_record wait_stores[$];
     stream_watch watches[$];
     int last_store_cycle;
     int snoop_cycles[$];
@@ -805,13 +806,17 @@ package vsb_model_pkg;
       return 0;
     endfunction
 
-    // A store of the running chunk that hit a write signature and lost its bank's tag port to loads
+    // A store of the running chunk that a load stream on its bank held. A store that hit a write signature
+    // loses its tag read to one load a cycle. A store with bytes may also wait for a way of the older chunk or
+    // for write-buffer room, and there a load of a held line holds back the drain or a buffered write in two
+    // cycles, its tag read and its line read, so half as many loads can explain that wait.
     function bit store_timeout_allowed(chunk c, int decided);
-      foreach (hit_stores[i]) begin
+      foreach (wait_stores[i]) begin
         store_record r;
         int loads_seen;
+        int loads_needed;
         int bank;
-        r = hit_stores[i];
+        r = wait_stores[i];
         if (r.owner != c || decided - r.cycle < STORE_TAG_WAIT)
           continue;
         if (ready_count - r.ready_mark > STORE_WAIT_READY)
@@ -821,7 +826,8 @@ package vsb_model_pkg;
         foreach (bank_loads[bank][k])
           if (bank_loads[bank][k] >= r.cycle && bank_loads[bank][k] < decided)
             loads_seen++;
-        if (loads_seen >= STORE_TAG_WAIT) begin
+        loads_needed = r.has_bytes ? STORE_TAG_WAIT / 2 : STORE_TAG_WAIT;
+        if (loads_seen >= loads_needed) begin
           note($sformatf("timeout allowed by store of line %09x taken at %0d, %0d loads on bank %0d",
                          r.line, r.cycle, loads_seen, bank));
           return 1;
@@ -1067,13 +1073,15 @@ package vsb_model_pkg;
       record.line = line;
       record.cycle = now;
       record.ready_mark = ready_count;
+      record.has_bytes = (s.st_mask != '0);
       line_indices(line, record.index);
 
-      // Keep the recent stores that may read tags, for a later timeout
-      if (wr_member_any(running, line, now - 1) || (older != null && wr_member_any(older, line, NEVER))) begin
-        hit_stores.push_back(record);
-        while (hit_stores.size() > 32 || hit_stores[0].owner != running)
-          void'(hit_stores.pop_front());
+      // Keep the recent stores that may wait behind a load stream, for a later timeout
+      if (record.has_bytes || wr_member_any(running, line, now - 1) ||
+          (older != null && wr_member_any(older, line, NEVER))) begin
+        wait_stores.push_back(record);
+        while (wait_stores.size() > 32 || wait_stores[0].owner != running)
+          void'(wait_stores.pop_front());
       end
       for (int b = 0; b < HASH_BANKS; b++)
         if (running.wr_any[record.index[b]] == NEVER)
