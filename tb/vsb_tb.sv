@@ -2271,6 +2271,229 @@ module vsb_tb;
     commit_and_drain();
   endtask
 
+  // A store that waits behind a load stream on its bank, for write-buffer room or for a way that the older
+  // chunk holds. The loads hold back every buffered write or drained line of that bank, so the store must
+  // leave after 16 counted cycles and its chunk must be aborted with cause timeout. P is the cycle in which
+  // the first store of the case is presented, and the abort must come by P + WAIT_BOUND. With light, a load
+  // comes in one cycle of four, the bank retires and drains in the others, and every store must be taken by
+  // P + LIGHT_BOUND without an abort.
+  localparam int WAIT_BOUND = 40;
+  localparam int LIGHT_SPACING = 4;
+  localparam int LIGHT_BOUND = 100;
+  localparam int ROOM_HELD = 12;
+  localparam int ROOM_STORES = 6;
+  localparam int WAY_SETS = 12;
+  localparam int WAY_SET = 3;
+  localparam int SUCCESS_LEAD = 3;
+  localparam int WAY_STORE_LEAD = 23;
+  localparam int OTHER_STORES = 8;
+
+  task automatic stream_wait_outcome(string kind, int first, int stores, bit light);
+    bit [7:0] tag;
+    int aborts_before;
+    int stores0;
+    int low0;
+    int abort_at;
+    int ready_at;
+
+    tag = model.running_tag();
+    aborts_before = aborts_seen;
+    while (cycle_count < first)
+      @(cycle_done);
+    stores0 = stores_taken;
+    low0 = ready_low_cycles;
+
+    if (light) begin
+      while (cycle_count <= first + LIGHT_BOUND && stores_taken - stores0 < stores)
+        @(cycle_done);
+      $display("pipeline: %s: %0d of %0d stores taken by P + %0d", kind, stores_taken - stores0, stores,
+               cycle_count - 1 - first);
+      if (stores_taken - stores0 < stores)
+        model.fail($sformatf("%s: %0d of %0d stores taken by P + %0d (P = %0d), st_ready low in %0d cycles",
+                             kind, stores_taken - stores0, stores, LIGHT_BOUND, first, ready_low_cycles - low0));
+      while (load_queue.size() != 0)
+        @(cycle_done);
+      wait_cycles(20);
+      if (aborts_seen != aborts_before)
+        model.fail($sformatf("%s: abort at %0d (P + %0d) with cause %0d", kind, last_abort_seen,
+                             last_abort_seen - first, last_abort_cause));
+      return;
+    end
+
+    while (cycle_count <= first + WAIT_BOUND && aborts_seen == aborts_before)
+      @(cycle_done);
+    abort_at = last_abort_seen;
+    if (aborts_seen == aborts_before)
+      model.fail($sformatf("%s: no timeout abort by P + %0d (P = %0d), %0d of %0d stores taken, st_ready %0d",
+                           kind, WAIT_BOUND, first, stores_taken - stores0, stores, st_ready));
+    else if (last_abort_cause != ABORT_TIMEOUT || last_abort_tag != tag)
+      model.fail($sformatf("%s: abort at P + %0d with cause %0d tag %02x, expected cause %0d tag %02x",
+                           kind, abort_at - first, last_abort_cause, last_abort_tag, ABORT_TIMEOUT, tag));
+    else begin
+      ready_at = -1;
+      while (cycle_count <= abort_at + TIMEOUT_READY && ready_at < 0) begin
+        if (st_ready === 1'b1)
+          ready_at = cycle_count;
+        @(cycle_done);
+      end
+      $display("pipeline: %s: timeout abort at P + %0d, st_ready high %0d cycles after it", kind, abort_at - first,
+               ready_at - abort_at);
+      if (ready_at < 0)
+        model.fail($sformatf("%s: st_ready still low %0d cycles after the timeout abort at %0d", kind, TIMEOUT_READY,
+                             abort_at));
+    end
+
+    // Report how long the port stalled, for comparison with the stream's length
+    while (load_queue.size() != 0)
+      @(cycle_done);
+    $display("pipeline: %s: stream ended at P + %0d, %0d stores taken, st_ready low in %0d cycles", kind,
+             cycle_count - 1 - first, stores_taken - stores0, ready_low_cycles - low0);
+  endtask
+
+  // Case of write-buffer room. The running chunk holds way 0 of sets 10 to 21, and the stream loads those lines
+  // from T. From T + 2 the core offers six new lines of sets 30 to 35 that miss the write signature, which
+  // allocate and fill the bank's write buffer, and then eight stores to other banks.
+  task automatic room_wait_case(int bank, bit light);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held[ROOM_HELD];
+    bit [ADDR_BITS-1:0] fresh[ROOM_STORES];
+    line_t list[$];
+    int start;
+    bit found;
+    string kind;
+
+    base = 26'h340_0000 + 26'(bank << 14) + (light ? 26'h2000 : 26'h0);
+    kind = $sformatf("store waiting for write-buffer room, bank %0d, ", bank);
+    if (light)
+      kind = {kind, "a load in one cycle of four"};
+    else
+      kind = {kind, "a load in every cycle"};
+    step($sformatf("pipeline: %s", kind));
+
+    // Held lines, then new lines that miss the write signature
+    list.delete();
+    for (int i = 0; i < ROOM_HELD; i++) begin
+      held[i] = line_addr(base, 10 + i, bank);
+      push_store(held[i], '1);
+      list.push_back(line_of(held[i]));
+    end
+    for (int i = 0; i < ROOM_STORES; i++) begin
+      found = 0;
+      for (int k = 0; k < 4096 && !found; k++) begin
+        fresh[i] = line_addr(base + 26'h100 + 26'(k), 30 + i, bank);
+        found = !in_flat(model.signature_of(list), line_of(fresh[i])) &&
+                !model.in_write_signature(model.running, line_of(fresh[i]));
+      end
+      if (!found) begin
+        model.fail($sformatf("bench: no new line of set %0d that misses the write signature", 30 + i));
+        return;
+      end
+      list.push_back(line_of(fresh[i]));
+    end
+    wait_stores_done();
+    wait_cycles(STORE_SETTLE + 6);
+
+    // Loads from T, stores from T + 2 with st_valid held high
+    start = cycle_count + 6;
+    for (int k = 0; k < TIMEOUT_LOADS; k++)
+      if (!light || k % LIGHT_SPACING == 0)
+        push_load(held[k % ROOM_HELD], '1, start + k);
+    foreach (fresh[i])
+      push_store(fresh[i], '1, start + 2);
+    for (int j = 0; j < OTHER_STORES; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (bank + 1 + j % 3) % BANKS), '1, start + 2);
+    stream_wait_outcome(kind, start + 2, ROOM_STORES + OTHER_STORES, light);
+
+    wait_stores_done();
+    wait_cycles(12);
+    commit_and_drain();
+  endtask
+
+  // Case of a way of the older chunk. Chunk A holds both ways of sets 10 to 21 and of set 3, and its request
+  // is sent. The stream loads A's lines from T, the directories send success in T + 3, and L2 returns each
+  // drain credit in the cycle after its line. In T + 23 the running chunk stores a new line of set 3, which
+  // misses both write signatures and must wait for a way that A drains, and then eight stores to other banks.
+  // A has committed, so the time-out aborts only the running chunk, and A drains after the stream.
+  task automatic way_wait_case(int bank, bit light);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held[2 * WAY_SETS];
+    bit [ADDR_BITS-1:0] line;
+    bit [7:0] older_tag;
+    line_t list[$];
+    int start;
+    int drains0;
+    int lines;
+    int saved_min;
+    int saved_max;
+    bit found;
+    string kind;
+
+    base = 26'h350_0000 + 26'(bank << 14) + (light ? 26'h2000 : 26'h0);
+    kind = $sformatf("store waiting for a way of the older chunk, bank %0d, ", bank);
+    if (light)
+      kind = {kind, "a load in one cycle of four"};
+    else
+      kind = {kind, "a load in every cycle"};
+    step($sformatf("pipeline: %s", kind));
+
+    // Chunk A, committed with its result held
+    list.delete();
+    for (int i = 0; i < 2 * WAY_SETS; i++) begin
+      held[i] = line_addr(base + 26'(i % WAYS), 10 + i / WAYS, bank);
+      push_store(held[i], '1);
+      list.push_back(line_of(held[i]));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      push_store(line_addr(base + 26'(w), WAY_SET, bank), '1);
+      list.push_back(line_of(line_addr(base + 26'(w), WAY_SET, bank)));
+    end
+    lines = list.size();
+    commit_held(older_tag);
+    void'(take_held_result(older_tag));
+
+    // A new line of set 3 that misses both write signatures, so that it reads no tag
+    found = 0;
+    for (int k = 0; k < 4096 && !found; k++) begin
+      line = line_addr(base + 26'h100 + 26'(k), WAY_SET, bank);
+      found = !in_flat(model.signature_of(list), line_of(line)) &&
+              !model.in_write_signature(model.running, line_of(line));
+    end
+    if (!found) begin
+      model.fail($sformatf("bench: no new line of set %0d that misses both write signatures", WAY_SET));
+      return;
+    end
+    wait_cycles(12);
+    if (model.drain_credits_used != 0)
+      model.fail($sformatf("bench: %0d drain credits out before the stream", model.drain_credits_used));
+    saved_min = dr_delay_min;
+    saved_max = dr_delay_max;
+    dr_delay_min = 1;
+    dr_delay_max = 1;
+
+    // Loads from T, success in T + 3, stores from T + 23
+    start = cycle_count + 6;
+    for (int k = 0; k < TIMEOUT_LOADS; k++)
+      if (!light || k % LIGHT_SPACING == 0)
+        push_load(held[k % (2 * WAY_SETS)], '1, start + k);
+    push_result(older_tag, 1, start + SUCCESS_LEAD);
+    push_store(line, '1, start + WAY_STORE_LEAD);
+    for (int j = 0; j < OTHER_STORES; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (bank + 1 + j % 3) % BANKS), '1, start + WAY_STORE_LEAD);
+    drains0 = drains_seen;
+    stream_wait_outcome(kind, start + WAY_STORE_LEAD, 1 + OTHER_STORES, light);
+
+    // A drains every line once the stream has ended
+    wait_stores_done();
+    wait_older_gone();
+    $display("pipeline: %s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, lines);
+    if (drains_seen - drains0 != lines)
+      model.fail($sformatf("%s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, lines));
+    dr_delay_min = saved_min;
+    dr_delay_max = saved_max;
+    wait_cycles(12);
+    commit_and_drain();
+  endtask
+
   // Pipeline hazards
   task automatic test_pipeline();
     bit [7:0] tag;
@@ -2483,6 +2706,12 @@ module vsb_tb;
     compare_timeout_case(0, 0);
     compare_timeout_case(1, 0);
     compare_timeout_case(0, 1);
+    for (int b = 0; b < BANKS; b++) begin
+      room_wait_case(b, 0);
+      room_wait_case(b, 1);
+      way_wait_case(b, 0);
+      way_wait_case(b, 1);
+    end
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
     step("pipeline: new lines on bank 0 with loads on bank 1 and snoops on bank 2");
