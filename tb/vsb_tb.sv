@@ -2350,6 +2350,37 @@ module vsb_tb;
              cycle_count - 1 - first, stores_taken - stores0, ready_low_cycles - low0);
   endtask
 
+  // A new line of the set that misses every write signature, so that its store reads no tag
+  function automatic bit missing_line(bit [25:0] base, int set, int bank, line_t list[$],
+                                      output bit [ADDR_BITS-1:0] line);
+    bit [SIG_FLAT-1:0] flat;
+    flat = model.signature_of(list);
+    for (int k = 0; k < 4096; k++) begin
+      line = line_addr(base + 26'(k), set, bank);
+      if (!in_flat(flat, line_of(line)) && !model.in_write_signature(model.running, line_of(line)))
+        return 1;
+    end
+    model.fail($sformatf("bench: no new line of set %0d of bank %0d that misses the write signatures", set, bank));
+    return 0;
+  endfunction
+
+  // Chunk A of the way cases: both ways of sets 10 to 21 and of set 3, committed with its result held
+  task automatic commit_way_chunk(bit [25:0] base, int bank, output bit [ADDR_BITS-1:0] held[$], output line_t list[$],
+                                  output bit [7:0] tag);
+    held.delete();
+    list.delete();
+    for (int i = 0; i < 2 * WAY_SETS; i++) begin
+      held.push_back(line_addr(base + 26'(i % WAYS), 10 + i / WAYS, bank));
+      push_store(held[i], '1);
+      list.push_back(line_of(held[i]));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      push_store(line_addr(base + 26'(w), WAY_SET, bank), '1);
+      list.push_back(line_of(line_addr(base + 26'(w), WAY_SET, bank)));
+    end
+    commit_held(tag);
+  endtask
+
   // Case of write-buffer room. The running chunk holds way 0 of sets 10 to 21, and the stream loads those lines
   // from T. From T + 2 the core offers six new lines of sets 30 to 35 that miss the write signature, which
   // allocate and fill the bank's write buffer, and then eight stores to other banks.
@@ -2359,7 +2390,6 @@ module vsb_tb;
     bit [ADDR_BITS-1:0] fresh[ROOM_STORES];
     line_t list[$];
     int start;
-    bit found;
     string kind;
 
     base = 26'h340_0000 + 26'(bank << 14) + (light ? 26'h2000 : 26'h0);
@@ -2378,16 +2408,8 @@ module vsb_tb;
       list.push_back(line_of(held[i]));
     end
     for (int i = 0; i < ROOM_STORES; i++) begin
-      found = 0;
-      for (int k = 0; k < 4096 && !found; k++) begin
-        fresh[i] = line_addr(base + 26'h100 + 26'(k), 30 + i, bank);
-        found = !in_flat(model.signature_of(list), line_of(fresh[i])) &&
-                !model.in_write_signature(model.running, line_of(fresh[i]));
-      end
-      if (!found) begin
-        model.fail($sformatf("bench: no new line of set %0d that misses the write signature", 30 + i));
+      if (!missing_line(base + 26'h100, 30 + i, bank, list, fresh[i]))
         return;
-      end
       list.push_back(line_of(fresh[i]));
     end
     wait_stores_done();
@@ -2416,7 +2438,7 @@ module vsb_tb;
   // A has committed, so the time-out aborts only the running chunk, and A drains after the stream.
   task automatic way_wait_case(int bank, bit light);
     bit [25:0] base;
-    bit [ADDR_BITS-1:0] held[2 * WAY_SETS];
+    bit [ADDR_BITS-1:0] held[$];
     bit [ADDR_BITS-1:0] line;
     bit [7:0] older_tag;
     line_t list[$];
@@ -2425,7 +2447,6 @@ module vsb_tb;
     int lines;
     int saved_min;
     int saved_max;
-    bit found;
     string kind;
 
     base = 26'h350_0000 + 26'(bank << 14) + (light ? 26'h2000 : 26'h0);
@@ -2436,32 +2457,11 @@ module vsb_tb;
       kind = {kind, "a load in every cycle"};
     step($sformatf("pipeline: %s", kind));
 
-    // Chunk A, committed with its result held
-    list.delete();
-    for (int i = 0; i < 2 * WAY_SETS; i++) begin
-      held[i] = line_addr(base + 26'(i % WAYS), 10 + i / WAYS, bank);
-      push_store(held[i], '1);
-      list.push_back(line_of(held[i]));
-    end
-    for (int w = 0; w < WAYS; w++) begin
-      push_store(line_addr(base + 26'(w), WAY_SET, bank), '1);
-      list.push_back(line_of(line_addr(base + 26'(w), WAY_SET, bank)));
-    end
+    commit_way_chunk(base, bank, held, list, older_tag);
     lines = list.size();
-    commit_held(older_tag);
     void'(take_held_result(older_tag));
-
-    // A new line of set 3 that misses both write signatures, so that it reads no tag
-    found = 0;
-    for (int k = 0; k < 4096 && !found; k++) begin
-      line = line_addr(base + 26'h100 + 26'(k), WAY_SET, bank);
-      found = !in_flat(model.signature_of(list), line_of(line)) &&
-              !model.in_write_signature(model.running, line_of(line));
-    end
-    if (!found) begin
-      model.fail($sformatf("bench: no new line of set %0d that misses both write signatures", WAY_SET));
+    if (!missing_line(base + 26'h100, WAY_SET, bank, list, line))
       return;
-    end
     wait_cycles(12);
     if (model.drain_credits_used != 0)
       model.fail($sformatf("bench: %0d drain credits out before the stream", model.drain_credits_used));
@@ -2490,6 +2490,104 @@ module vsb_tb;
       model.fail($sformatf("%s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, lines));
     dr_delay_min = saved_min;
     dr_delay_max = saved_max;
+    wait_cycles(12);
+    commit_and_drain();
+  endtask
+
+  // A slow partner behind the wait for a way. Loads of A's lines come in every cycle, while the directories
+  // hold A's result until the stream has ended, or while L2 keeps every drain credit after A's first eight
+  // lines and the store goes to a set whose two ways A still holds. The loads hold back nothing that the
+  // store waits for, so nothing may be aborted, and once the partner goes on every store must be taken by
+  // LIGHT_BOUND cycles later.
+  task automatic partner_wait_case(int bank, bit credits);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] held[$];
+    bit [ADDR_BITS-1:0] stream[$];
+    bit [ADDR_BITS-1:0] line;
+    bit [7:0] older_tag;
+    line_t list[$];
+    int set;
+    int start;
+    int release_at;
+    int drains0;
+    int stores0;
+    int aborts_before;
+    string kind;
+
+    base = 26'h360_0000 + 26'(bank << 14) + (credits ? 26'h2000 : 26'h0);
+    kind = $sformatf("store waiting for a way of the older chunk, bank %0d, a load in every cycle, ", bank);
+    if (credits)
+      kind = {kind, "L2 without credits"};
+    else
+      kind = {kind, "result held"};
+    step($sformatf("pipeline: %s", kind));
+
+    commit_way_chunk(base, bank, held, list, older_tag);
+    drains0 = drains_seen;
+    set = WAY_SET;
+    if (credits) begin
+      // Let the drain spend its credits, then pick a set whose two ways are both still to drain
+      dr_hold = 1;
+      release_result(older_tag);
+      start = cycle_count;
+      while (drains_seen - drains0 < DRAIN_CREDITS && cycle_count - start < 300)
+        @(cycle_done);
+      wait_cycles(12);
+      if (drains_seen - drains0 != DRAIN_CREDITS)
+        model.fail($sformatf("bench: %0d lines drained on %0d credits", drains_seen - drains0, DRAIN_CREDITS));
+      set = -1;
+      for (int s = 10; s < 10 + WAY_SETS && set < 0; s++)
+        if (model.older.holds(line_of(line_addr(base, s, bank))) && model.older.holds(line_of(line_addr(base + 26'h1, s, bank))))
+          set = s;
+      if (set < 0) begin
+        model.fail("bench: no set of the older chunk with both ways left to drain");
+        dr_hold = 0;
+        wait_older_gone();
+        return;
+      end
+    end else
+      void'(take_held_result(older_tag));
+    foreach (held[i])
+      if (model.older.holds(line_of(held[i])))
+        stream.push_back(held[i]);
+    if (!missing_line(base + 26'h100, set, bank, list, line))
+      return;
+    wait_cycles(12);
+
+    // Loads from T, stores from T + 23, and the partner goes on once the stream has ended
+    start = cycle_count + 6;
+    release_at = start + TIMEOUT_LOADS + 2;
+    for (int k = 0; k < TIMEOUT_LOADS; k++)
+      push_load(stream[k % stream.size()], '1, start + k);
+    push_store(line, '1, start + WAY_STORE_LEAD);
+    for (int j = 0; j < OTHER_STORES; j++)
+      push_store(line_addr(base + 26'h3, 40 + j, (bank + 1 + j % 3) % BANKS), '1, start + WAY_STORE_LEAD);
+    if (!credits)
+      push_result(older_tag, 1, release_at);
+    aborts_before = aborts_seen;
+    while (cycle_count < start + WAY_STORE_LEAD)
+      @(cycle_done);
+    stores0 = stores_taken;
+    while (cycle_count < release_at)
+      @(cycle_done);
+    dr_hold = 0;
+    $display("pipeline: %s: %0d of %0d stores taken by the end of the stream at P + %0d", kind,
+             stores_taken - stores0, 1 + OTHER_STORES, release_at - start - WAY_STORE_LEAD);
+    while (cycle_count <= release_at + LIGHT_BOUND && stores_taken - stores0 < 1 + OTHER_STORES)
+      @(cycle_done);
+    if (aborts_seen != aborts_before)
+      model.fail($sformatf("%s: abort at %0d (P + %0d) with cause %0d", kind, last_abort_seen,
+                           last_abort_seen - start - WAY_STORE_LEAD, last_abort_cause));
+    if (stores_taken - stores0 < 1 + OTHER_STORES)
+      model.fail($sformatf("%s: %0d of %0d stores taken %0d cycles after the partner went on", kind,
+                           stores_taken - stores0, 1 + OTHER_STORES, LIGHT_BOUND));
+
+    // A drains every line
+    wait_stores_done();
+    wait_older_gone();
+    $display("pipeline: %s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, list.size());
+    if (drains_seen - drains0 != list.size())
+      model.fail($sformatf("%s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, list.size()));
     wait_cycles(12);
     commit_and_drain();
   endtask
@@ -2711,6 +2809,8 @@ module vsb_tb;
       room_wait_case(b, 1);
       way_wait_case(b, 0);
       way_wait_case(b, 1);
+      partner_wait_case(b, 0);
+      partner_wait_case(b, 1);
     end
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
