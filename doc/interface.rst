@@ -95,23 +95,36 @@ line and drains only its own bytes.
 A store to a set in which both ways hold lines of its own chunk, and neither
 is the store's line, aborts its chunk with cause ``overflow``. A store to a
 set with no free way, in which a way belongs to the older chunk, waits
-(``st_ready`` falls) until that chunk drains the line or is aborted. Loads and
-snoops go on meanwhile.
+(``st_ready`` falls) until that chunk drains the line or is aborted, or until
+the time-out below ends the wait. Loads and snoops go on meanwhile.
 
 A store that hits its write signature reads its bank's tags, and with a
 partial mask also the line that it merges with, and for a copy that line's
 byte-valid word. Loads take these ports first, so a load stream can hold them
 in every cycle. A store that has been refused these reads 16 times is dropped
 without writing its bytes, and its chunk is aborted with cause ``timeout``.
-Cycles in which it waits for the store ahead of it or for a way of the older
-chunk are not counted, and neither are cycles in which it has its reads and
-waits only for room in the bank's write buffer. A store of the waiting older
-chunk that overflows or times out aborts that chunk and the running chunk.
-When loads hold the tag port from the cycle *t* in which the store is taken,
+Cycles in which it waits for the store ahead of it are not counted. When
+loads hold the tag port from the cycle *t* in which the store is taken,
 ``abort_valid`` with cause ``timeout`` is high in *t* + 20 and ``st_ready``
 rises in *t* + 20. A store that has its tag read and is refused only its line
-read gives *t* + 21. Both figures hold when no snoop-port decision delays the
-abort (see `Abort port (west)`_).
+read gives *t* + 21.
+
+Loads also go ahead of the bank's write buffer and of the drain. A store that
+waits for room in its bank's write buffer, or for a way of the older chunk,
+therefore counts the cycles in which a load on its bank keeps a buffered write
+from reaching the macros or keeps the drain from a line. The count starts
+again whenever the bank writes a buffered line to its macros or drains a line,
+and on the 16th counted cycle the store is dropped in the same way, with cause
+``timeout``. When a load stream holds the bank in every cycle, ``abort_valid``
+is high 18 cycles after the first cycle in which the store waits, so in *t* +
+20 for a store taken in *t* that finds no way at the signature station. Cycles
+in which the older chunk waits for its result or the drain waits for L2
+credits are not counted, so a slow partner lowers the store rate and loses
+nothing.
+
+A store of the waiting older chunk that overflows or times out aborts that
+chunk and the running chunk. Every figure above holds when no snoop-port
+decision delays the abort (see `Abort port (west)`_).
 
 Load port (west)
 ----------------
@@ -172,8 +185,10 @@ Code      Cause            Raised by
                            confirm. Reported only when the snoop hit no
                            chunk's read signature. Otherwise the cause is
                            ``snoop``. Also a store that hit its write
-                           signature and was refused its reads 16 times (see
-                           `Store port (west)`_).
+                           signature and was refused its reads 16 times, or
+                           that loads held 16 counted cycles while it waited
+                           for buffer room or for a way of the older chunk
+                           (see `Store port (west)`_).
 6         ``reset``        A core-domain reset (see `Clocks and resets`_).
 ========  ===============  ==================================================
 

@@ -189,7 +189,7 @@ commit failure for its pending chunk     that chunk and the running     none, it
 store finds no way left (overflow)       the store's chunk and the      none, its request has not started
                                          running
 line snoop waited 16 cycles (timeout)    as for the line snoop          as for the line snoop
-store refused 16 times (timeout)         as for an overflow             as for an overflow
+store refused or held (timeout)          as for an overflow             as for an overflow
 =======================================  =============================  =================================
 
 A recall names the tag of a chunk whose commit request had started. It rides
@@ -357,15 +357,24 @@ the chunks whose write signature it hit, without the tag confirm, with cause
 the cycles in which it was refused its tag read in E3, or in E4 its line read
 for a partial mask, with the byte-valid read for a copy. On the 16th refusal
 it leaves its station without applying its bytes, and its chunk is aborted
-with cause ``timeout``. Cycles in which it waits for the compare station or
-for a way that the older chunk holds are not counted, and neither are cycles
-in which it has its reads and waits only for write-buffer room.
+with cause ``timeout``. Cycles in which it waits for the compare station are
+not counted.
 
 Buffered writes take only cycles in which no lookup wants the port. A load
 stream that stays on one bank therefore holds back that bank's drain and
-buffered writes while it lasts. It also holds back, without bound, a store
-that waits in E4 for write-buffer room or for a way that the older chunk
-holds. Neither wait is bounded by the timeout.
+buffered writes while it lasts, and with them a store that waits in E3 or E4
+for a way that the older chunk holds, or in E4 for write-buffer room. Such a
+store counts, on a second counter, the cycles in which a load held back what
+it waits for. The bank flags a cycle in which a load's tag or line read, or
+its set, kept a buffered write from retiring and none retired, and a cycle in
+which the drain held a credit and had a candidate line but claimed no port
+because a load read that way. The flags are registered, so the store counts
+the bank's state of the cycle before. The count starts again whenever the bank
+retires a buffered write or issues a drain line. On the 16th counted cycle the
+store leaves its station without applying its bytes, and its chunk is aborted
+with cause ``timeout``. A wait for the partners, such as an older chunk that
+waits for its result or a drain without credit, is not counted, so a slow
+partner lowers the store rate and loses nothing.
 
 Write buffer and lookup compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

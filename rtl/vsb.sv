@@ -399,6 +399,9 @@ module vsb
   logic [BANKS-1:0][1:0]       line_grant;
   logic [BANKS-1:0]            bv_grant;
   logic [BANKS-1:0]            wb_room;
+  logic [BANKS-1:0]            room_held;
+  logic [BANKS-1:0]            way_held;
+  logic [BANKS-1:0]            wait_restart;
 
   logic [BANKS-1:0]            sc_valid;
   logic [1:0]                  sc_kind;
@@ -495,6 +498,9 @@ module vsb
     .line_grant   (line_grant[0]),
     .bv_grant     (bv_grant[0]),
     .wb_room      (wb_room[0]),
+    .room_held    (room_held[0]),
+    .way_held     (way_held[0]),
+    .wait_restart (wait_restart[0]),
     .sc_valid     (sc_valid[0]),
     .sc_kind      (sc_kind),
     .sc_tag_done  (sc_tag_done),
@@ -576,6 +582,9 @@ module vsb
     .line_grant   (line_grant[1]),
     .bv_grant     (bv_grant[1]),
     .wb_room      (wb_room[1]),
+    .room_held    (room_held[1]),
+    .way_held     (way_held[1]),
+    .wait_restart (wait_restart[1]),
     .sc_valid     (sc_valid[1]),
     .sc_kind      (sc_kind),
     .sc_tag_done  (sc_tag_done),
@@ -657,6 +666,9 @@ module vsb
     .line_grant   (line_grant[2]),
     .bv_grant     (bv_grant[2]),
     .wb_room      (wb_room[2]),
+    .room_held    (room_held[2]),
+    .way_held     (way_held[2]),
+    .wait_restart (wait_restart[2]),
     .sc_valid     (sc_valid[2]),
     .sc_kind      (sc_kind),
     .sc_tag_done  (sc_tag_done),
@@ -738,6 +750,9 @@ module vsb
     .line_grant   (line_grant[3]),
     .bv_grant     (bv_grant[3]),
     .wb_room      (wb_room[3]),
+    .room_held    (room_held[3]),
+    .way_held     (way_held[3]),
+    .wait_restart (wait_restart[3]),
     .sc_valid     (sc_valid[3]),
     .sc_kind      (sc_kind),
     .sc_tag_done  (sc_tag_done),
@@ -857,6 +872,9 @@ module vsb
     .line_grant     (line_grant),
     .bv_grant       (bv_grant),
     .wb_room        (wb_room),
+    .room_held      (room_held),
+    .way_held       (way_held),
+    .wait_restart   (wait_restart),
     .sc_valid       (sc_valid),
     .sc_kind        (sc_kind),
     .sc_tag_done    (sc_tag_done),

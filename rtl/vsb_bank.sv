@@ -51,6 +51,9 @@ module vsb_bank
   output logic [1:0]           line_grant,
   output logic                 bv_grant,
   output logic                 wb_room,
+  output logic                 room_held,
+  output logic                 way_held,
+  output logic                 wait_restart,
 
   // Store at the merge station
   input  logic                 sc_valid,
@@ -364,6 +367,28 @@ module vsb_bank
   assign cand_set = cand_way_set[cand_way];
   assign drain_claim = |cand_ready;
   assign drain_ready = drain_claim;
+
+  // Flag the cycles in which a load holds back a buffered write or the drain,
+  // and those in which either moves, for the store time-out of a waiting store
+  logic [ENTRIES-1:0] load_blocks;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      load_blocks[e] = ld2_read[wb_way[e]] || (wb_tag_pend[e] && ld1_read[wb_way[e]]) || (ld_e1_valid && wb_set[e] == ld_e1_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_held <= 1'b0;
+      way_held <= 1'b0;
+      wait_restart <= 1'b0;
+    end else begin
+      room_held <= (|(wb_valid & load_blocks)) && !retire_valid;
+      way_held <= drain_credit && (|(cand_found & (ld1_read | ld2_read))) && !drain_claim;
+      wait_restart <= retire_valid || drain_issue;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,6 +73,9 @@ module vsb_store_unit
   input  logic [BANKS-1:0][1:0]                     line_grant,
   input  logic [BANKS-1:0]                          bv_grant,
   input  logic [BANKS-1:0]                          wb_room,
+  input  logic [BANKS-1:0]                          room_held,
+  input  logic [BANKS-1:0]                          way_held,
+  input  logic [BANKS-1:0]                          wait_restart,
 
   // Merge station at the banks
   output logic [BANKS-1:0]                          sc_valid,
@@ -378,7 +381,7 @@ module vsb_store_unit
   assign sa_killed = sa_valid && clear[sa_own_slot];
   assign sa_overflow = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_full_own;
   assign sa_try_lookup = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sa_bank_grant && sb_free && !sa_expired;
-  assign sa_try_alloc = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_has_free && !sa_order_wait && sb_free;
+  assign sa_try_alloc = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && sa_has_free && !sa_order_wait && sb_free && !sa_expired;
   assign sa_go_lookup = sa_try_lookup && sb_take;
   assign sa_go_alloc = (sa_try_alloc || (sa_store && sa_alloc_done)) && sb_take;
   assign sa_leave = sa_go_lookup || sa_go_alloc || sa_overflow || sa_expired || (sa_store && sa_zero) || (sa_valid && sa_commit && sb_take);
@@ -415,16 +418,31 @@ module vsb_store_unit
 
   logic [WAIT_BITS-1:0] sa_refused;
   logic                 sa_refuse;
+  logic [WAIT_BITS-1:0] sa_held;
+  logic                 sa_held_cycle;
+  logic                 sa_held_start;
+  logic                 sa_way_wait;
 
   assign sa_refuse = sa_store && !sa_zero && !sa_alloc_done && sa_hit && sb_free && !sa_bank_grant;
+
+  // Count the cycles in which a store that waits for a way of the older chunk
+  // sees a load hold back its bank's drain. The count starts again with each
+  // line that the bank drains or writes back, so that only a load stream that
+  // stops the bank outright can end the wait, with cause timeout.
+  assign sa_way_wait = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && !sa_has_free && !sa_full_own;
+  assign sa_held_cycle = sa_way_wait && |(sa_bank_hot & way_held);
+  assign sa_held_start = sa_first || |(sa_bank_hot & wait_restart);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sa_refused <= '0;
+      sa_held <= '0;
       sa_expired <= 1'b0;
     end else begin
       sa_refused <= (sa_first ? '0 : sa_refused) + WAIT_BITS'(sa_refuse);
-      sa_expired <= sa_refuse && !sa_first && sa_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1) && !sa_killed;
+      sa_held <= (sa_held_start ? '0 : sa_held) + WAIT_BITS'(sa_held_cycle);
+      sa_expired <= ((sa_refuse && !sa_first && sa_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1)) ||
+                     (sa_held_cycle && !sa_held_start && sa_held == WAIT_BITS'(TAG_WAIT_LIMIT - 1))) && !sa_killed;
     end
   end
 
@@ -689,20 +707,32 @@ module vsb_store_unit
   end
 
   // Bound the wait for the line and byte-valid reads the same way, since loads
-  // take those ports first. Cycles spent waiting for buffer room or for a way of
-  // the older chunk are not counted.
+  // take those ports first. A wait for buffer room or for a way of the older
+  // chunk is bounded as at the signature station, by the cycles in which a load
+  // holds back the bank's buffered writes or its drain.
   logic [WAIT_BITS-1:0] sb_refused;
   logic                 sb_refuse;
+  logic [WAIT_BITS-1:0] sb_held;
+  logic                 sb_held_cycle;
+  logic                 sb_held_start;
+  logic                 sb_room_wait;
 
   assign sb_refuse = sb_valid && !sb_commit && !sb_overflow && !sb_wait && sb_read && !sb_ports;
+  assign sb_room_wait = sb_valid && !sb_commit && !sb_overflow && !sb_wait && !sb_bank_room;
+  assign sb_held_cycle = (sb_valid && !sb_commit && sb_wait && |(sb_bank_hot & way_held)) ||
+                         (sb_room_wait && |(sb_bank_hot & room_held));
+  assign sb_held_start = sb_first || |(sb_bank_hot & wait_restart);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb_refused <= '0;
+      sb_held <= '0;
       sb_expired <= 1'b0;
     end else begin
       sb_refused <= (sb_first ? '0 : sb_refused) + WAIT_BITS'(sb_refuse);
-      sb_expired <= sb_refuse && !sb_first && sb_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1) && !sb_killed;
+      sb_held <= (sb_held_start ? '0 : sb_held) + WAIT_BITS'(sb_held_cycle);
+      sb_expired <= ((sb_refuse && !sb_first && sb_refused == WAIT_BITS'(TAG_WAIT_LIMIT - 1)) ||
+                     (sb_held_cycle && !sb_held_start && sb_held == WAIT_BITS'(TAG_WAIT_LIMIT - 1))) && !sb_killed;
     end
   end
 
@@ -776,11 +806,8 @@ module vsb_store_unit
   // releases that set, because it waits for exactly that drain. The release
   // comes from the cycle before, which keeps the tag compare off the drain's
   // search and costs the waiting store one cycle.
-  logic sa_way_wait;
   logic sa_wait_held;
   logic sb_wait_held;
-
-  assign sa_way_wait = sa_store && !sa_zero && !sa_alloc_done && !sa_hit && !sa_has_free && !sa_full_own;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
