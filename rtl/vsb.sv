@@ -371,7 +371,7 @@ module vsb
 
   logic [BANKS-1:0]            sa_here;
   logic [5:0]                  sa_set;
-  logic [SETS-1:0]             sa_set_hot;
+  logic [BANKS-1:0][SETS-1:0]  sa_set_hot;
   logic [TAG_BITS-1:0]         sa_tag;
   logic [BANKS-1:0]            sa_tag_read;
   logic [BANKS-1:0]            sa_want_tags;
@@ -387,7 +387,7 @@ module vsb
 
   logic [BANKS-1:0]            sb_here;
   logic [5:0]                  sb_set;
-  logic [SETS-1:0]             sb_set_hot;
+  logic [BANKS-1:0][SETS-1:0]  sb_set_hot;
   logic [BANKS-1:0]            sb_pending;
   logic                        sb_way;
   logic [TAG_BITS-1:0]         sb_tag;
@@ -471,7 +471,7 @@ module vsb
     .ret_valid_out (ret_valid[0]),
     .sa_here      (sa_here[0]),
     .sa_set       (sa_set),
-    .sa_set_hot   (sa_set_hot),
+    .sa_set_hot   (sa_set_hot[0]),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[0]),
     .sa_want_tags (sa_want_tags[0]),
@@ -486,7 +486,7 @@ module vsb
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[0]),
     .sb_set       (sb_set),
-    .sb_set_hot   (sb_set_hot),
+    .sb_set_hot   (sb_set_hot[0]),
     .sb_pending   (sb_pending[0]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -555,7 +555,7 @@ module vsb
     .ret_valid_out (ret_valid[1]),
     .sa_here      (sa_here[1]),
     .sa_set       (sa_set),
-    .sa_set_hot   (sa_set_hot),
+    .sa_set_hot   (sa_set_hot[1]),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[1]),
     .sa_want_tags (sa_want_tags[1]),
@@ -570,7 +570,7 @@ module vsb
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[1]),
     .sb_set       (sb_set),
-    .sb_set_hot   (sb_set_hot),
+    .sb_set_hot   (sb_set_hot[1]),
     .sb_pending   (sb_pending[1]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -639,7 +639,7 @@ module vsb
     .ret_valid_out (ret_valid[2]),
     .sa_here      (sa_here[2]),
     .sa_set       (sa_set),
-    .sa_set_hot   (sa_set_hot),
+    .sa_set_hot   (sa_set_hot[2]),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[2]),
     .sa_want_tags (sa_want_tags[2]),
@@ -654,7 +654,7 @@ module vsb
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[2]),
     .sb_set       (sb_set),
-    .sb_set_hot   (sb_set_hot),
+    .sb_set_hot   (sb_set_hot[2]),
     .sb_pending   (sb_pending[2]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),
@@ -723,7 +723,7 @@ module vsb
     .ret_valid_out (ret_valid[3]),
     .sa_here      (sa_here[3]),
     .sa_set       (sa_set),
-    .sa_set_hot   (sa_set_hot),
+    .sa_set_hot   (sa_set_hot[3]),
     .sa_tag       (sa_tag),
     .sa_tag_read  (sa_tag_read[3]),
     .sa_want_tags (sa_want_tags[3]),
@@ -738,7 +738,7 @@ module vsb
     .sa_pending_way (sa_pending_way),
     .sb_here      (sb_here[3]),
     .sb_set       (sb_set),
-    .sb_set_hot   (sb_set_hot),
+    .sb_set_hot   (sb_set_hot[3]),
     .sb_pending   (sb_pending[3]),
     .sb_way       (sb_way),
     .sb_tag       (sb_tag),

@@ -144,11 +144,11 @@ module vsb_bank
   logic [SETS-1:0]      ld2_set_hot;
   logic                 ld2_slot;
   logic [TAG_BITS-1:0]  ld2_tag;
-  logic                 ld3_hit;
-  logic                 ld3_way;
+  logic [7:0]           ld3_hit;
+  logic [7:0]           ld3_way;
   logic [63:0]          ld3_bv;
-  logic                 ld3_fwd;
-  logic                 ld3_fwd_idx;
+  logic [7:0]           ld3_fwd;
+  logic [7:0]           ld3_fwd_idx;
 
   // Last tag reader
   logic [5:0]           reader_set;
@@ -641,10 +641,10 @@ module vsb_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld2_valid <= 1'b0;
-      ld3_hit <= 1'b0;
+      ld3_hit <= '0;
     end else begin
       ld2_valid <= ld_e1_valid && !clear[ld_e1_slot];
-      ld3_hit <= ld2_valid && ld_sig_hit && ld_hit;
+      ld3_hit <= {8{ld2_valid && ld_sig_hit && ld_hit}};
     end
   end
 
@@ -653,22 +653,29 @@ module vsb_bank
     ld2_set_hot <= ld_e1_set_hot;
     ld2_tag <= ld_e1_tag;
     ld2_slot <= ld_e1_slot;
-    ld3_way <= ld_way;
+    ld3_way <= {8{ld_way}};
     ld3_bv <= ld_fresh ? '0 : bv_rd_data[ld_way];
-    ld3_fwd <= fwd_hit[ld_way];
-    ld3_fwd_idx <= fwd_idx[ld_way];
+    ld3_fwd <= {8{fwd_hit[ld_way]}};
+    ld3_fwd_idx <= {8{fwd_idx[ld_way]}};
   end
 
   // Add this bank's answer to the return bus, which runs west through the banks and
   // takes each bank's answer on its way past. Both ways join it here, so that a
-  // single 512-bit bus crosses each column edge of the band.
+  // single 512-bit bus crosses each column edge of the band. Each 64-bit group
+  // takes its selects from its own copy of the E3 registers, because a single
+  // register driving all 512 bits needed up to 400 ps of buffers at SS.
   logic [63:0]  ret_bytes;
   logic [511:0] ret_line;
 
-  assign ret_bytes = ld3_fwd ? ((ld3_bv & ~wb_bv_mask[ld3_fwd_idx]) | (wb_bv_data[ld3_fwd_idx] & wb_bv_mask[ld3_fwd_idx])) : ld3_bv;
-  assign ret_valid_out = ret_valid_in | (ld3_hit ? ret_bytes : '0);
-  assign ret_line = ld3_fwd ? wb_data[ld3_fwd_idx] : line_rdata[ld3_way];
-  assign ret_data_out = ret_data_in | (ld3_hit ? ret_line : '0);
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      ret_bytes[8*g +: 8] = ld3_fwd[g] ? ((ld3_bv[8*g +: 8] & ~wb_bv_mask[ld3_fwd_idx[g]][8*g +: 8]) |
+                                          (wb_bv_data[ld3_fwd_idx[g]][8*g +: 8] & wb_bv_mask[ld3_fwd_idx[g]][8*g +: 8])) : ld3_bv[8*g +: 8];
+      ret_valid_out[8*g +: 8] = ret_valid_in[8*g +: 8] | (ld3_hit[g] ? ret_bytes[8*g +: 8] : '0);
+      ret_line[64*g +: 64] = ld3_fwd[g] ? wb_data[ld3_fwd_idx[g]][64*g +: 64] : line_rdata[ld3_way[g]][64*g +: 64];
+      ret_data_out[64*g +: 64] = ret_data_in[64*g +: 64] | (ld3_hit[g] ? ret_line[64*g +: 64] : '0);
+    end
+  end
 
   // Read the store's valid ways, and write its tag into the way that it
   // would allocate, the first free one. The way is free, so no lookup reads
@@ -679,10 +686,17 @@ module vsb_bank
   assign store_tag_write[1] = sa_tag_write && look_valid[0][0] && !look_valid[0][1] && !ld1_read[1] && !retire_tag && !(drain_claim && cand_way);
   assign tag_written = |store_tag_write;
 
+  // Read the tags for a line snoop whenever the port is free for it, whether or
+  // not its write signature hit, so that the signature lookup stays off the
+  // macro enables. The snoop uses the read only after a hit.
+  logic sn_tag_free;
+
+  assign sn_tag_free = sn_here && !(|ld1_read) && !ld1_same_sn && !retire_tag && !drain_claim && !sa_here;
+
   // Tag macro ports
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || store_tag_read[w] || store_tag_write[w] || (sn_tag_read && !ld1_same_sn) || (drain_issue && cand_way == 1'(w));
+      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || store_tag_read[w] || store_tag_write[w] || sn_tag_free || (drain_issue && cand_way == 1'(w));
       tag_we[w] = (retire_tag && retire_line[w]) || store_tag_write[w];
       if (ld1_read[w]) begin
         tag_addr[w] = ld_e1_set;

@@ -43,7 +43,7 @@ module vsb_store_unit
   // Signature station at the banks
   output logic [BANKS-1:0]                          sa_here,
   output logic [5:0]                                sa_set,
-  output logic [SETS-1:0]                           sa_set_hot,
+  output logic [BANKS-1:0][SETS-1:0]                sa_set_hot,
   output logic [TAG_BITS-1:0]                       sa_tag,
   output logic [BANKS-1:0]                          sa_tag_read,
   output logic [BANKS-1:0]                          sa_want_tags,
@@ -60,7 +60,7 @@ module vsb_store_unit
   // Tag compare station at the banks
   output logic [BANKS-1:0]                          sb_here,
   output logic [5:0]                                sb_set,
-  output logic [SETS-1:0]                           sb_set_hot,
+  output logic [BANKS-1:0][SETS-1:0]                sb_set_hot,
   output logic [BANKS-1:0]                          sb_pending,
   output logic                                      sb_way,
   output logic [TAG_BITS-1:0]                       sb_tag,
@@ -119,6 +119,7 @@ module vsb_store_unit
   logic [1:0][HASH_BANKS-1:0][SIG_INDEX_BITS-1:0] q_index;
   logic [1:0][511:0]                      q_data;
   logic [1:0][63:0]                       q_mask;
+  logic [1:0]                             q_bytes;
   logic                                   q_head_ptr;
 
   // Signature station
@@ -130,6 +131,7 @@ module vsb_store_unit
   logic [LINE_ADDR_BITS-1:0]              sa_line;
   logic [511:0]                           sa_data;
   logic [63:0]                            sa_mask;
+  logic                                   sa_bytes;
   logic                                   sa_hit_q;
   logic                                   sa_tag_done;
   logic                                   sa_tag_way;
@@ -257,6 +259,7 @@ module vsb_store_unit
       q_line[e] <= st_addr[ADDR_BITS-1:6];
       q_index[e] <= hash_index;
       q_mask[e] <= st_commit ? '0 : st_mask;
+      q_bytes[e] <= !st_commit && st_mask != '0;
     end
 
     assign q_data[e] = entry_data;
@@ -331,7 +334,7 @@ module vsb_store_unit
   assign sb_set = sb_line_q[7:2];
   assign sb_tag = sb_line_q[LINE_ADDR_BITS-1:8];
   assign sa_store = sa_valid && !sa_commit;
-  assign sa_zero = sa_mask == '0;
+  assign sa_zero = !sa_bytes;
   assign sb_lookup_q = sb_valid && !sb_commit && !sb_is_alloc;
   assign sa_slot = sa_own_slot;
   assign sb_slot = sb_own_slot;
@@ -531,8 +534,9 @@ module vsb_store_unit
     sa_own_slot <= q_slot[head];
     sa_line <= q_line[head];
     sa_bank_hot <= BANKS'(1) << q_line[head][1:0];
-    sa_set_hot <= SETS'(1) << q_line[head][7:2];
+    sa_set_hot <= {BANKS{SETS'(1) << q_line[head][7:2]}};
     sa_mask <= q_mask[head];
+    sa_bytes <= q_bytes[head];
     sig_index <= q_index[head];
     sa_hit_q <= (|sig_hit) || next_inserted;
   end
@@ -827,7 +831,7 @@ module vsb_store_unit
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      q_hold[e] = q_valid[e] && !q_commit[e] && q_mask[e] != '0;
+      q_hold[e] = q_valid[e] && q_bytes[e];
       q_bank_hot[e] = BANKS'(1) << q_line[e][1:0];
       q_set_hot[e] = SETS'(1) << q_line[e][7:2];
     end
@@ -837,12 +841,12 @@ module vsb_store_unit
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < SETS; i++) begin
         logic held;
-        held = sa_store && !sa_zero && sa_bank_hot[b] && sa_set_hot[i];
-        held = held || (sb_lookup_q && sb_bank_hot[b] && sb_set_hot[i]);
+        held = sa_store && !sa_zero && sa_bank_hot[b] && sa_set_hot[b][i];
+        held = held || (sb_lookup_q && sb_bank_hot[b] && sb_set_hot[b][i]);
         for (int e = 0; e < 2; e++) begin
           held = held || (q_hold[e] && q_bank_hot[e][b] && q_set_hot[e][i]);
         end
-        drain_hold[b][i] = held && !(sa_wait_held && sa_bank_hot[b] && sa_set_hot[i]) && !(sb_wait_held && sb_bank_hot[b] && sb_set_hot[i]);
+        drain_hold[b][i] = held && !(sa_wait_held && sa_bank_hot[b] && sa_set_hot[b][i]) && !(sb_wait_held && sb_bank_hot[b] && sb_set_hot[b][i]);
       end
     end
   end
