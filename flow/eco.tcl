@@ -112,71 +112,103 @@ foreach bterm [$block getBTerms] {
 puts "flow: $rebuffered ports buffered again"
 puts "flow: eco added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
-# Place the new and resized cells, and only those
-set locked {}
-set moved_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+# Place the new and resized cells, and only those, and route what changed
+proc place_and_route_changes {masters_before} {
+  global build_dir filler_cells
+  set block [ord::get_db_block]
+  set locked {}
+  set moved_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    # A threshold twin has the same footprint and pins, so it stays where it is
+    set master_now [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+    if {[dict exists $masters_before $name] && [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters_before $name] {}] eq $master_now} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    } else {
+      incr moved_cells
+    }
   }
-  # A threshold twin has the same footprint and pins, so it stays where it is
-  set master_now [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
-  if {[dict exists $masters_before $name] && [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters_before $name] {}] eq $master_now} {
-    lappend locked $inst
-    $inst setPlacementStatus LOCKED
-  } else {
-    incr moved_cells
+  puts "flow: $moved_cells new or resized cells to place"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "flow: $moved_cells new or resized cells to place"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental
+  check_placement
+  global_route -end_incremental
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-set markers 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set channel [open $build_dir/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $build_dir/eco_drc.rpt]} {
+    set channel [open $build_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+
+  set fillers {}
+  foreach pattern $filler_cells {
+    foreach flavour {R L SL} {
+      lappend fillers [regsub {_R$} $pattern _$flavour]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+  return $markers
+}
+
+# Count unrouted nets and time the routed wires, with the scan enable free
+proc time_routed_wires {} {
+  global build_dir platform_dir extraction_options slow_corner fast_corner
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "flow: $unrouted unrouted nets"
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
+  write_spef $build_dir/eco_final.spef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $build_dir/eco_final.spef
+  }
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
+
+set markers [place_and_route_changes $masters_before]
+time_routed_wires
+
+# Repair hold once more on the routed wires where the new routes left an end under the margin.
+# The estimated wires of the first repair differ from the routed ones by a few ps, mostly on
+# scan links between units.
+set short_ends [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]]
+puts "flow: $short_ends ends under the hold margin of $hold_margin ps on the routed wires"
+if {$short_ends > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  puts "flow: routed hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  set markers [place_and_route_changes $masters_before]
+  time_routed_wires
 }
 puts "flow: $markers routing violations after the eco"
-
-set fillers {}
-foreach pattern $filler_cells {
-  foreach flavour {R L SL} {
-    lappend fillers [regsub {_R$} $pattern _$flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
 save_stage eco
 
-# Count unrouted nets and time the routed wires
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "flow: $unrouted unrouted nets"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_options
-write_spef $build_dir/eco_final.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build_dir/eco_final.spef
-}
-unset_case_analysis [get_ports scan_en]
-report_worst_slack -max
-report_tns
-report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
