@@ -1,5 +1,7 @@
 # Testbench build and runs
 
+.DEFAULT_GOAL := all
+
 SIG_BITS ?=
 BENCH_DIR ?= build/bench$(if $(SIG_BITS),_sig$(SIG_BITS))
 BENCH_CPUS ?= 4-7
