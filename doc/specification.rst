@@ -326,8 +326,7 @@ Port              Users, highest priority first
 ================  ==========================================================================
 tag               load (E2, valid ways only), store (E3, reads the valid ways on a
                   write-signature hit and writes its tag into the first free way), snoop
-                  (E3, reads whenever the port is free and uses the read after a write
-                  hit), write buffer (tag write), drain (tag read)
+                  (E3, on a write hit), write buffer (tag write), drain (tag read)
 line, both        load (E3, hit way), store (E4, partial mask or copy), write buffer (line
                   write), drain (line read)
 byte-valid read   load (E2), store (E4, copy only), drain

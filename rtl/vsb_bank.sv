@@ -686,17 +686,10 @@ module vsb_bank
   assign store_tag_write[1] = sa_tag_write && look_valid[0][0] && !look_valid[0][1] && !ld1_read[1] && !retire_tag && !(drain_claim && cand_way);
   assign tag_written = |store_tag_write;
 
-  // Read the tags for a line snoop whenever the port is free for it, whether or
-  // not its write signature hit, so that the signature lookup stays off the
-  // macro enables. The snoop uses the read only after a hit.
-  logic sn_tag_free;
-
-  assign sn_tag_free = sn_here && !(|ld1_read) && !ld1_same_sn && !retire_tag && !drain_claim && !sa_here;
-
   // Tag macro ports
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || store_tag_read[w] || store_tag_write[w] || sn_tag_free || (drain_issue && cand_way == 1'(w));
+      tag_ce[w] = ld1_read[w] || (retire_tag && retire_line[w]) || store_tag_read[w] || store_tag_write[w] || (sn_tag_read && !ld1_same_sn) || (drain_issue && cand_way == 1'(w));
       tag_we[w] = (retire_tag && retire_line[w]) || store_tag_write[w];
       if (ld1_read[w]) begin
         tag_addr[w] = ld_e1_set;
