@@ -70,10 +70,20 @@ proc hold_repair {} {
   report_worst_slack -min
 }
 
-# Swap, repair hold, and swap again on the paths that hold repair slowed, since its cells and
-# sizes take some setup slack; the last hold repair mends what the second swap sped up
+# Size up the cells of the paths that still miss setup after the swap, on the routed wires
+proc size_round {} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -sequence size -skip_vt_swap -max_passes 5
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -max
+  report_tns
+}
+
+# Swap, size, repair hold, and swap again on the paths that hold repair slowed, since its cells
+# and sizes take some setup slack; the last hold repair mends what the second swap sped up
 set slvt_before [lindex [vt_counts] 1]
 swap_rounds
+size_round
 hold_repair
 swap_rounds
 hold_repair
