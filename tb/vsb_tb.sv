@@ -2288,6 +2288,12 @@ module vsb_tb;
   localparam int WAY_STORE_LEAD = 23;
   localparam int OTHER_STORES = 8;
 
+  // The shortest stream that times out the store waiting for write-buffer room: loads from T to T + 21, and
+  // the abort in P + 24 as behind the whole stream. With one load fewer that store stops at 15 counted cycles,
+  // so it must be taken without an abort once the stream ends. Both lengths run, so that a shift of the count
+  // by one cycle fails one of them instead of leaving the shorter stream short of the bound.
+  localparam int ROOM_LIMIT_LOADS = 22;
+
   task automatic stream_wait_outcome(string kind, int first, int stores, bit light);
     bit [7:0] tag;
     int aborts_before;
@@ -2383,8 +2389,9 @@ module vsb_tb;
 
   // Case of write-buffer room. The running chunk holds way 0 of sets 10 to 21, and the stream loads those lines
   // from T. From T + 2 the core offers six new lines of sets 30 to 35 that miss the write signature, which
-  // allocate and fill the bank's write buffer, and then eight stores to other banks.
-  task automatic room_wait_case(int bank, bit light);
+  // allocate and fill the bank's write buffer, and then eight stores to other banks. A shorter stream of
+  // loads in every cycle ends in T + loads - 1.
+  task automatic room_wait_case(int bank, bit light, int loads = TIMEOUT_LOADS);
     bit [25:0] base;
     bit [ADDR_BITS-1:0] held[ROOM_HELD];
     bit [ADDR_BITS-1:0] fresh[ROOM_STORES];
@@ -2398,6 +2405,10 @@ module vsb_tb;
       kind = {kind, "a load in one cycle of four"};
     else
       kind = {kind, "a load in every cycle"};
+    if (loads != TIMEOUT_LOADS) begin
+      base = 26'h348_0000 + 26'(bank << 14) + (loads < ROOM_LIMIT_LOADS ? 26'h2000 : 26'h0);
+      kind = {kind, $sformatf(" for %0d cycles", loads)};
+    end
     step($sformatf("pipeline: %s", kind));
 
     // Held lines, then new lines that miss the write signature
@@ -2417,14 +2428,14 @@ module vsb_tb;
 
     // Loads from T, stores from T + 2 with st_valid held high
     start = cycle_count + 6;
-    for (int k = 0; k < TIMEOUT_LOADS; k++)
+    for (int k = 0; k < loads; k++)
       if (!light || k % LIGHT_SPACING == 0)
         push_load(held[k % ROOM_HELD], '1, start + k);
     foreach (fresh[i])
       push_store(fresh[i], '1, start + 2);
     for (int j = 0; j < OTHER_STORES; j++)
       push_store(line_addr(base + 26'h3, 40 + j, (bank + 1 + j % 3) % BANKS), '1, start + 2);
-    stream_wait_outcome(kind, start + 2, ROOM_STORES + OTHER_STORES, light);
+    stream_wait_outcome(kind, start + 2, ROOM_STORES + OTHER_STORES, light || loads < ROOM_LIMIT_LOADS);
 
     wait_stores_done();
     wait_cycles(12);
@@ -2807,6 +2818,8 @@ module vsb_tb;
     for (int b = 0; b < BANKS; b++) begin
       room_wait_case(b, 0);
       room_wait_case(b, 1);
+      room_wait_case(b, 0, ROOM_LIMIT_LOADS - 1);
+      room_wait_case(b, 0, ROOM_LIMIT_LOADS);
       way_wait_case(b, 0);
       way_wait_case(b, 1);
       partner_wait_case(b, 0);
