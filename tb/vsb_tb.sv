@@ -2603,6 +2603,104 @@ module vsb_tb;
     commit_and_drain();
   endtask
 
+  // A store that has its way and waits for the store ahead of it. Chunk A holds both ways of sets 0 to 31 and
+  // of set 40 on the next bank, and on the stream's bank both ways of sets 10 to 21 and way 0 of set 3. The
+  // stream loads A's lines of its bank from T and the directories send success in T + 3, so the drain takes
+  // the next bank's lines one a cycle, lowest set first. From P = T + 6 the running chunk stores A's line of
+  // set 40, which hits A's write signature and waits at the compare station until A drains way 0 of that
+  // set, and a new line of set 3, which takes way 1 at the signature station and waits there behind it.
+  // No load holds back what the first store waits for, and the second waits for no way, so nothing may be
+  // aborted.
+  localparam int HOLD_SETS = 32;
+  localparam int HOLD_COPY_SET = 40;
+  localparam int HOLD_LOADS = 80;
+  localparam int HOLD_STORE_LEAD = 6;
+
+  task automatic compare_hold_case(int bank);
+    bit [25:0] base;
+    bit [ADDR_BITS-1:0] stream[$];
+    bit [ADDR_BITS-1:0] copy;
+    bit [ADDR_BITS-1:0] line;
+    bit [7:0] older_tag;
+    line_t list[$];
+    int next_bank;
+    int start;
+    int first;
+    int drains0;
+    int stores0;
+    int low0;
+    int aborts_before;
+    int saved_min;
+    int saved_max;
+    string kind;
+
+    base = 26'h370_0000 + 26'(bank << 14);
+    next_bank = (bank + 1) % BANKS;
+    kind = $sformatf("allocated store behind a store waiting at the compare station, banks %0d and %0d", bank, next_bank);
+    step($sformatf("pipeline: %s", kind));
+
+    // Chunk A, committed with its result held
+    list.delete();
+    for (int set = 0; set < HOLD_SETS; set++)
+      for (int w = 0; w < WAYS; w++)
+        list.push_back(line_of(line_addr(base + 26'(w), set, next_bank)));
+    for (int w = 0; w < WAYS; w++)
+      list.push_back(line_of(line_addr(base + 26'(w), HOLD_COPY_SET, next_bank)));
+    for (int i = 0; i < 2 * WAY_SETS; i++) begin
+      stream.push_back(line_addr(base + 26'(i % WAYS), 10 + i / WAYS, bank));
+      list.push_back(line_of(stream[i]));
+    end
+    list.push_back(line_of(line_addr(base, WAY_SET, bank)));
+    foreach (list[i])
+      push_store({list[i], 6'b0}, '1);
+    commit_held(older_tag);
+    void'(take_held_result(older_tag));
+    copy = line_addr(base, HOLD_COPY_SET, next_bank);
+    if (!missing_line(base + 26'h100, WAY_SET, bank, list, line))
+      return;
+    wait_cycles(12);
+    saved_min = dr_delay_min;
+    saved_max = dr_delay_max;
+    dr_delay_min = 1;
+    dr_delay_max = 1;
+
+    // Loads from T, success in T + 3, both stores from T + 6
+    start = cycle_count + 6;
+    first = start + HOLD_STORE_LEAD;
+    for (int k = 0; k < HOLD_LOADS; k++)
+      push_load(stream[k % stream.size()], '1, start + k);
+    push_result(older_tag, 1, start + SUCCESS_LEAD);
+    push_store(copy, '1, first);
+    push_store(line, '1, first);
+    drains0 = drains_seen;
+    aborts_before = aborts_seen;
+    while (cycle_count < first)
+      @(cycle_done);
+    stores0 = stores_taken;
+    low0 = ready_low_cycles;
+    while (load_queue.size() != 0)
+      @(cycle_done);
+    wait_cycles(20);
+    $display("pipeline: %s: %0d of 2 stores taken by the end of the stream at P + %0d, st_ready low in %0d cycles",
+             kind, stores_taken - stores0, start + HOLD_LOADS - first, ready_low_cycles - low0);
+    if (aborts_seen != aborts_before)
+      model.fail($sformatf("%s: abort at %0d (P + %0d) with cause %0d", kind, last_abort_seen,
+                           last_abort_seen - first, last_abort_cause));
+    if (stores_taken - stores0 != 2)
+      model.fail($sformatf("%s: %0d of 2 stores taken by P + %0d", kind, stores_taken - stores0, cycle_count - 1 - first));
+
+    // A drains every line
+    wait_stores_done();
+    wait_older_gone();
+    $display("pipeline: %s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, list.size());
+    if (drains_seen - drains0 != list.size())
+      model.fail($sformatf("%s: chunk %02x drained %0d of %0d lines", kind, older_tag, drains_seen - drains0, list.size()));
+    dr_delay_min = saved_min;
+    dr_delay_max = saved_max;
+    wait_cycles(12);
+    commit_and_drain();
+  endtask
+
   // Pipeline hazards
   task automatic test_pipeline();
     bit [7:0] tag;
@@ -2824,6 +2922,7 @@ module vsb_tb;
       way_wait_case(b, 1);
       partner_wait_case(b, 0);
       partner_wait_case(b, 1);
+      compare_hold_case(b);
     end
 
     // Last in the run, because a store port that stays stalled here would hold up every later case
