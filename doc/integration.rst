@@ -107,28 +107,28 @@ load port on the west edge.
 The table gives the worst routed slack on each bank's paths into the return
 registers, setup at the slow corner (SS) and hold at the fast corner (FF),
 measured by ``make targets`` on the extracted final database of the flow on
-commit d61e459, after its closing ECO, one corner to a timing session, in
-the sign-off run of commit 7e34215. The worst paths are written to
-``build/targets/``. Every figure must be non-negative for the hand-off.
-Banks 2 and 3 miss setup at SS, and that miss is open. The route is
-complete, so these are the routed figures, resting on the macros'
-typical-only model.
+commit 8c8c58a, after its closing ECO, one corner to a timing session, in
+the sign-off run of commit 85b4fa4. The worst paths are written to
+``build/targets/``. Every figure must be non-negative for the hand-off, and
+every one is. The route is complete, so these are the routed figures,
+resting on the macros' typical-only model.
 
 ======  ==============  ================  ===============
 Bank    Load latency    Setup at SS (ps)  Hold at FF (ps)
 ======  ==============  ================  ===============
-0       5 cycles        +100.4            +12.4
-1       5 cycles        +47.1             +47.8
-2       5 cycles        -4.4              +114.1
-3       5 cycles        -44.4             +190.3
+0       5 cycles        +84.4             +28.1
+1       5 cycles        +68.2             +50.0
+2       5 cycles        +32.7             +129.9
+3       5 cycles        +11.6             +188.1
 ======  ==============  ================  ===============
 
 The load unit's own stage from the return registers to the ``ld_data`` and
-``ld_hit`` output registers, which every bank shares, has +389.4 ps of setup
-and +30.8 ps of hold, and the paths from those registers to the pins meet
-their output budget with +39.7 ps at SS and hold with +39.0 ps at FF. Bank
-3's path runs through the return bus's OR chain across all four banks, and
-its launching register is clocked about 65 ps after the return register.
+``ld_hit`` output registers, which every bank shares, has +432.0 ps of setup
+and +17.5 ps of hold, and the paths from those registers to the pins meet
+their output budget with +59.9 ps at SS and hold with +45.8 ps at FF. Bank
+3's path runs through the return bus's OR chain across all four banks. Each
+bank takes its way, hit and forward selects from a copy per 64-bit group of
+the bus.
 
 Pins
 ----
@@ -193,10 +193,10 @@ M7 for signals, so the chip must not route over it below M8.
 The specification's limit for static IR drop is 2.5% on each rail. In a
 hierarchy that limit is shared between the levels, because their drops add.
 Sign-off feeds the block ideally at its 186 VDD and 183 VSS strap shapes on
-M9 and, in the sign-off run of commit 7e34215 as in the release run,
-measures 1.55% on VDD and 1.63% on VSS, at the workload's activity
+M9 and, in the sign-off run of commit 85b4fa4, measures 1.69% on VDD and
+1.83% on VSS, at the workload's activity
 with the macros at their Liberty power (runs/signoff_excerpts.rst). That
-leaves the chip 0.95% on VDD and 0.87% on VSS for its own grid down to the block's straps, if the
+leaves the chip 0.81% on VDD and 0.67% on VSS for its own grid down to the block's straps, if the
 2.5% is to hold from the bumps. The grid is fed only from above, so the chip
 grid should reach every M9 strap of the block.
 
@@ -256,14 +256,14 @@ enough.
 What is open
 ------------
 
-The block is not signed off. On commit d61e459 the detailed route closes,
+The block is not signed off. On commit 8c8c58a the detailed route closes,
 before and after the closing ECO, and sign-off passes its DRC, LVS,
-parasitics, routing, electrical, IR-drop, clock and constraint checks, so the
-views are complete and their parasitics those of a finished route. Timing is
-missed at the slow corner: setup by 137.3 ps on 607 ends inside the block
-(the store stations' clock-gate enables, the tag macros' inputs, the active
-seeds' gates, bank 0's drain candidates and the paths of banks 2 and 3 into
-the load unit's return registers). Hold and output timing are met at every
+parasitics, routing, electrical and IR-drop checks, so the views are complete and their parasitics those of a finished
+route. Timing is missed at the slow corner: setup by 69.9 ps on 368 ends
+inside the block (the store queue's hash index registers behind
+``st_addr``, the store stations' clock-gate enables, the active seeds' gates
+and the tag macros' enables). Every bank's path into the load unit meets
+setup at SS and hold at FF, and hold and output timing are met at every
 corner. The drain port's throughput in the bench's workload is 67.93 GB/s
 against 71.0 GB/s. The README and ``signoff/pending`` give each open item
 with its cause.

@@ -109,3 +109,9 @@ repairs_route,rtl_107211_cells,route_detailed,-199.65,-78498.46,-1.73,12998,0,48
 repairs_eco_port_buffers,rtl_107211_cells,eco_detailed_route,-151.84,-42465.60,4.20,,0,48321
 signoff_stopped_b85d0b4,rtl_107211_cells,signoff_slow_fast,-136.3,-32320,,,,
 signoff_7e34215,rtl_107211_cells,signoff_slow_fast,-137.3,-33280,2.5,,0,
+selects_per_group,rtl_108219_cells,eco_detailed_route,-168.34,-18213.15,-0.60,,0,48187
+selects_per_group_signoff_slack,rtl_108219_cells,signoff_slow_fast,-149.8,-12830,-2.48,,,
+snoop_free_tag_read,rtl_with_snoop_read,cts,-81.81,-1081.81,1.58,,,
+snoop_free_tag_read_stopped,rtl_with_snoop_read,detailed_route_iteration_8,,,,156653,66431,
+selects_per_group_routed_hold_round,rtl_108219_cells,eco_detailed_route,-168.25,-18215.52,3.84,,0,48190
+eco_sizing_8c8c58a,rtl_108219_cells,eco_detailed_route,-82.02,-15090.91,3.60,,0,48194
