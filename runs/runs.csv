@@ -115,3 +115,4 @@ snoop_free_tag_read,rtl_with_snoop_read,cts,-81.81,-1081.81,1.58,,,
 snoop_free_tag_read_stopped,rtl_with_snoop_read,detailed_route_iteration_8,,,,156653,66431,
 selects_per_group_routed_hold_round,rtl_108219_cells,eco_detailed_route,-168.25,-18215.52,3.84,,0,48190
 eco_sizing_8c8c58a,rtl_108219_cells,eco_detailed_route,-82.02,-15090.91,3.60,,0,48194
+signoff_dbb7352,rtl_108219_cells,signoff_slow_fast,-69.9,-9859,3.8,,0,48194

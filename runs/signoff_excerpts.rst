@@ -1,6 +1,83 @@
 Sign-off report excerpts
 ========================
 
+Sign-off run on commit dbb7352
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit dbb7352, whose
+design and constraints are those of commit 0b7e376 and whose flow is that
+of commit 8c8c58a; its bench holds the mutant cases of commits 323c213 and
+095b485. The flow's stages were up to date, so the run began with the
+hand-off views and the sign-off command, which reported its last check
+after 14,419 s, the constraint audits of each mode at SS last::
+
+    PASS  lock, size, placement, design, structure, equiv, grid, crossings,
+          lvs, coverage, rtl, power, macros, electrical, parasitics,
+          corners, bench, ir, gatesim, routing, drc, mutants
+    OPEN  slack        35 of 36 items passed, 3503 s
+      fail setup/func/SS: -0.06993 ns (at least 0), st_addr[9] to
+        u_store.q_index[7]$_DFF_P_/D; 368 of 49695 endpoints miss, by
+        9.859 ns in all [open: ...]
+    PASS  mutants      2 of 2 items passed, 9118 s
+      note: survivor 19 (all): rtl/vsb_bank.sv:218: ...
+      note: survivor 25 (all): rtl/vsb_store_unit.sv:644: ...
+    PASS  exceptions   3 of 3 items passed, 14415 s
+    PASS  clocks       16 of 16 items passed, 14416 s
+    PASS  constrained  19 of 19 items passed, 14416 s
+    PASS  sdc          21 of 21 items passed, 14419 s
+    OPEN  goals        8 of 9 items passed, 0 s
+      fail bench_drain_gbps: 67.93 (at least 71) [open: ...]
+    SIGNOFF OPEN vsb (not signed off): 26 passed; open: slack, goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Other items of the same run (``report.json``): setup at TT +26.0 ps and at
+FF +73.8 ps, hold +3.8 ps at FF and +13.6 ps at SS in both modes, output
+setup +56.9 ps at SS and output hold +43.3 ps at FF, IR drop 1.6899% on VDD
+and 1.8307% on VSS, clock port skew 32.7 ps at most (limit 45 ps), clock
+slew at TT 40.8 ps at most (limit 60 ps), power 184.3 mW at TT, coverage
+99.414% of lines and 97.582% of branches, mutants 28 of 30 and 20 of 20.
+``--record`` wrote 23 figures to ``runs/signoff.csv``. ``build/signoff/parts.txt``::
+
+    signoff: passed in 14441 s
+    targets: passed in 649 s
+    scan_shift: passed in 13 s
+    four_state: passed in 1 s
+
+The ``signoff`` part records the exit status of the sign-off command, 0 for
+SIGNOFF OPEN. ``make targets``::
+
+    slvt_share: PASS, SLVT share 16.59% of 144521 standard cells, the
+      specification's limit is 28%
+    utilization: 71.36% of the area outside the macros and halos, the
+      specification's target is 63% (+8.36 points)
+    load_latency: PASS, worst 5 cycles over 4 banks, the specification's limit is 5 cycles
+    bank_slack: setup slack at SS, parasitics of final.spef, propagated clocks
+      u_bank3 -> e4_ret                11.6 ps  ...
+    bank_slack: PASS, no negative setup slack at SS from the banks to the load port
+    bank_slack: hold slack at FF, parasitics of final.spef, propagated clocks
+      u_bank0 -> e4_ret                28.1 ps  ...
+    bank_slack: PASS, no negative hold slack at FF from the banks to the load port
+
+The scan shift and the four-state run::
+
+    scan_shift_tb: chain 31 on ring_clk,   89 flops, inverted 1: 0 of 2226 bits wrong
+    SCAN-SHIFT PASS: 32 chains
+    four_state_tb: 3818 cycles, 10 commit flits, 16 lines drained, 2 aborts
+    four_state: passed
+
+Stopped run on commit 85b4fa4
+-----------------------------
+
+The same design, constraints and flow, with the bench before the mutant
+cases of commits 323c213 and 095b485. It was stopped by the end of a working
+session after about 12,500 s, while its constraint audits of each mode at
+SS were still running, so its ``exceptions``, ``clocks``, ``sdc``,
+``constrained`` and ``goals`` checks and its verdict never reported. Its
+other 23 checks reported the same verdicts as the run above, with the same
+setup, hold and IR-drop figures; its mutation check, on the older bench,
+caught 18 of the 20 control mutants, the two survivors lying in the
+store-wait logic.
+
 Sign-off run on commit 7e34215
 ------------------------------
 
