@@ -108,7 +108,7 @@ The table gives the worst routed slack on each bank's paths into the return
 registers, setup at the slow corner (SS) and hold at the fast corner (FF),
 measured by ``make targets`` on the extracted final database of the flow on
 commit 8c8c58a, after its closing ECO, one corner to a timing session, in
-the sign-off run of commit 85b4fa4. The worst paths are written to
+the sign-off run of commit dbb7352. The worst paths are written to
 ``build/targets/``. Every figure must be non-negative for the hand-off, and
 every one is. The route is complete, so these are the routed figures,
 resting on the macros' typical-only model.
@@ -193,7 +193,7 @@ M7 for signals, so the chip must not route over it below M8.
 The specification's limit for static IR drop is 2.5% on each rail. In a
 hierarchy that limit is shared between the levels, because their drops add.
 Sign-off feeds the block ideally at its 186 VDD and 183 VSS strap shapes on
-M9 and, in the sign-off run of commit 85b4fa4, measures 1.69% on VDD and
+M9 and, in the sign-off run of commit dbb7352, measures 1.69% on VDD and
 1.83% on VSS, at the workload's activity
 with the macros at their Liberty power (runs/signoff_excerpts.rst). That
 leaves the chip 0.81% on VDD and 0.67% on VSS for its own grid down to the block's straps, if the
@@ -256,11 +256,13 @@ enough.
 What is open
 ------------
 
-The block is not signed off. On commit 8c8c58a the detailed route closes,
-before and after the closing ECO, and sign-off passes its DRC, LVS,
-parasitics, routing, electrical and IR-drop checks, so the views are complete and their parasitics those of a finished
-route. Timing is missed at the slow corner: setup by 69.9 ps on 368 ends
-inside the block (the store queue's hash index registers behind
+The block is not signed off: the sign-off run of commit dbb7352, on the
+layout of commit 8c8c58a, ends SIGNOFF OPEN with 26 checks passed and two
+open. The detailed route closes, before and after the closing ECO, and
+sign-off passes its DRC, LVS, parasitics, routing, electrical, IR-drop,
+clock and constraint checks, so the views are complete and their
+parasitics those of a finished route. Timing is missed at the slow corner:
+setup by 69.9 ps on 368 ends inside the block (the store queue's hash index registers behind
 ``st_addr``, the store stations' clock-gate enables, the active seeds' gates
 and the tag macros' enables). Every bank's path into the load unit meets
 setup at SS and hold at FF, and hold and output timing are met at every

@@ -114,9 +114,14 @@ routes leave under the 5 ps margin (51 cells), since the first layout's
 routed hold was -0.60 ps in the flow and -2.48 ps in sign-off's extraction
 on a scan link from a set copy into bank 2.
 
-The layout of commit 8c8c58a went through the whole sign-off run of commit
-85b4fa4 (runs/signoff_excerpts.rst): setup at SS -69.9 ps on 368 of 49,695
-ends (TNS -9.86 ns), setup at TT +26.0 ps, hold at FF +3.8 ps, and every
-bank's path into the load unit meets setup at SS and hold at FF (``make
-targets`` on the same final database, hold +28.1, +50.0, +129.9 and +188.1
-ps).
+A whole sign-off run of the layout of commit 8c8c58a on commit 85b4fa4 was
+stopped by the end of a working session before its constraint checks,
+``goals`` and its verdict had reported. The whole run on commit dbb7352,
+the same design, constraints and flow with the bench's two new mutant cases,
+ended SIGNOFF OPEN after 14,419 s (runs/signoff_excerpts.rst): 26 checks
+pass, and the two open items are setup at SS, -69.9 ps on 368 of 49,695
+ends (TNS -9.86 ns), and the drain goal (67.93 GB/s). Setup at TT is +26.0
+ps and hold at FF +3.8 ps. In the same ``make signoff``, ``make targets``
+passed, with every bank's path into the load unit meeting setup at SS (+84.4,
++68.2, +32.7 and +11.6 ps) and hold at FF (+28.1, +50.0, +129.9 and +188.1
+ps), and so did the scan shift and the four-state run.
